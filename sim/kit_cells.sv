@@ -1,0 +1,41 @@
+// behavioural stand-ins for the few kit cells that the RTL instantiates, for
+// the project's own simulations; sign-off builds its own cell models
+module sg13g2_mux2_2 (output logic X, input logic A0, input logic A1, input logic S);
+  assign X = S ? A1 : A0;
+endmodule
+
+module sg13g2_buf_1 (output logic X, input logic A);
+  assign X = A;
+endmodule
+
+module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, input logic SCE);
+  logic enable_latch;
+  always_latch begin
+    if (!CLK) enable_latch = GATE | SCE;
+  end
+  assign GCLK = CLK & enable_latch;
+endmodule
+
+module sg13g2_IOPadIn (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss, inout wire pad, output logic p2c);
+  assign p2c = pad;
+endmodule
+
+module sg13g2_IOPadOut16mA (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss, inout wire pad, input logic c2p);
+  assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadOut30mA (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss, inout wire pad, input logic c2p);
+  assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadVdd (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
+
+module sg13g2_IOPadVss (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
+
+module sg13g2_IOPadIOVdd (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
+
+module sg13g2_IOPadIOVss (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
