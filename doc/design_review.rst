@@ -1,0 +1,156 @@
+=====================
+Design review results
+=====================
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it. They worked concrete cases through it and reported only faults they
+could show, and the specification has been corrected for each. Findings R1 to
+R8 come from the first review and S1 to S4 from a second one. A later change to
+the architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - At 12 lanes a channel B pulse 5.0 us after a channel A pulse started its
+       search with the writer 4,025 samples past its first sample. That sample
+       was still in the ring, so the first-sample deadline kept the pulse, but
+       lags from about 456 on read samples written 41 us later and could give a
+       false match.
+     - serious
+     - The deadline is set by the last lag group. An entry is kept while its
+       lead is at most ``D_KEEP`` (3,748 at 12 lanes, against 4,074 for the
+       first sample).
+     - ``+test=deadline``, RTL assertion on every ring word read
+     - open
+   * - R2
+     - At 8 lanes a pulse could be searched only from 20.7 to 25.6 us after
+       detection. Slots freed at dequeue refilled at once and had expired by
+       the next dequeue, so the correlator idled and the rate fell to about
+       17,500 searches per second against 27,400.
+     - moderate
+     - Entries are dropped as soon as they expire, at every ``LANES`` value.
+       The reference model shows that the limit holds at 12 lanes under the
+       peak workload.
+     - reference model workload, ``+test=workload``
+     - open
+   * - R3
+     - The multiply phase is 16 x ceil(2,048 / ``LANES``) cycles, 13.1 cycles
+       over 32,768 / ``LANES`` at 11 lanes and 5.3 at 12. With 100 cycles of
+       overhead 11 lanes misses the limit, and at 12 the overhead must stay
+       within 104.7 cycles.
+     - moderate
+     - The overhead is itemized against 104.67 cycles at 12 lanes, with a
+       target of 36. The limit is unchanged.
+     - ``+test=workload`` (search cycles and lanes against the sign-off goal)
+     - open
+   * - R4
+     - With the baseline at code 600, a pulse to code 40 gives -560, which the
+       10-bit sample clips to -512, so the charge of large pulses was wrong.
+     - moderate
+     - The charge is summed from the signed 11-bit difference. The ring and
+       correlator take the 10-bit sample with a saturation flag, unclipped
+       from base - 512 to base + 511.
+     - ``+test=saturation``
+     - open
+   * - R5
+     - ``rst_n`` released through a synchronizer on ``spi_sclk``, which runs
+       only inside frames, so the first two bits after reset were sampled in
+       reset. A reset in mid-frame made the rest of the frame a new one.
+     - serious
+     - ``rst_n`` is not synchronized into ``spi_sclk``. The frame logic is held
+       in reset while ``spi_cs_n`` is high or ``rst_n`` low, and the host keeps
+       ``spi_cs_n`` high while ``rst_n`` is low.
+     - ``+test=spi_reset``
+     - open
+   * - R6
+     - A 2,215 um core in a 2,700 um die left 242.5 um per side. The 180 um pad
+       row then left 62.5 um for 70 um bond pads, a 36 um seal ring and the
+       core ring.
+     - serious
+     - The die is derived from the core outward with 336 um per side, about
+       2,900 um.
+     - floorplan script report of the clearances on every side, DRC of the
+       GDS with seal ring
+     - open
+   * - R7
+     - Three 512x32 macros (685.49 um each) in the south row of a 2,215 um core
+       left about 78 um once the end halos were taken. Two 80 um gaps would
+       need 2,216.5 um, and 40 um channels between SRAMs fail global routing on
+       this kit.
+     - moderate
+     - Two histogram pairs stay in the south row with gaps of 80 um or more,
+       and the third pair stands in the east arm above the row's east end.
+     - macro placement with 40 um halos at the frozen outline, global-route
+       overflow at the gap mouths recorded in runs/
+     - open
+   * - R8
+     - A 20 um TopMetal2 ring segment beside a 4 um strap at 2 um spacing along
+       2,200 um breaks the kit's rule TM2.bR, though the rule as written
+       covered only two wide lines.
+     - moderate
+     - 5 um between TopMetal2 lines wherever either is 5 um wide or more and
+       they run side by side for over 50 um, in rings, straps and pad
+       connections.
+     - TopMetal2 spacing script on the routed design, seen to fail once on a
+       wide-beside-narrow pair, and the kit's DRC deck
+     - open
+   * - S1
+     - The last edge of a register write toggled the request, and
+       ``spi_cs_n`` rising 20 ns later reset the toggle and held data before
+       the core used them. The write was lost in most clock phases, and the
+       toggle's return looked like a second request.
+     - serious
+     - The request toggle, held address and data and acknowledge synchronizer
+       are reset by ``rst_n`` only. ``spi_cs_n`` resets the bit counter, shift
+       register and frame state.
+     - ``+test=spi_reset``
+     - open
+   * - S2
+     - A reflection above threshold was queued and searched as a pulse of its
+       own after its discharge had matched, which pushed a channel B discharge
+       past its deadline. Under saturation about half the searches went to
+       reflections, some 20,000 pairs per second against 40,000, while the
+       search-rate goal still passed.
+     - serious
+     - A match absorbs every queued entry of its channel within 8 samples of
+       ``t0 + L`` and counts it as matched. The workload run also reports
+       matched pairs per second.
+     - ``+test=reflection``, ``+test=workload``
+     - open
+   * - S3
+     - In scan capture the ADC and SPI flops are on ``core_clk``, but ``func``
+       times those paths as asynchronous and ``shift`` does not hold-time
+       their functional inputs. A launch at 2.0 ns through 0.5 ns into a flop
+       clocked at 3.0 ns fails capture on a good die while both modes pass.
+     - serious
+     - Capture is hold-timed at every corner with every domain on
+       ``core_clk`` and no asynchronous exceptions, and its violations are
+       repaired.
+     - capture-mode hold timing check script
+     - open
+   * - S4
+     - With the correlator idle, pulses on A and B at sample 0 waited until
+       2,063 samples were written. A's search ended at 4,524 and B, past its
+       3,770-sample deadline, was dropped, as was any pulse up to about 750
+       samples after A, at any load.
+     - serious
+     - A search starts once the writer lead reaches ``D_START``, derived for
+       each ``LANES`` value with a word of margin (39 at 12 lanes). The
+       deadline is unchanged.
+     - ``+test=coincident``
+     - open
+
+The review found sound the stage rates (FIFO, ring bandwidth on single-port
+macros, report port and histogram add stage), the macro area of 1.668 mm2, the
+pad counts per side, the current limits at the workload power, the registered
+SRAM reads (about 0.7 ns of slack at the slow corner), the ADC input window with
+hold buffering once the ``adc_clk`` tree exceeds about 0.85 ns at the fast
+corner, and the output pads at 10 pF.

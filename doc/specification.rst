@@ -1,0 +1,893 @@
+============================
+PENNYROYAL-PDL specification
+============================
+
+PENNYROYAL-PDL locates partial discharges on a power cable that is in service.
+A discharge launches a pulse in both directions along the cable. The sensor at
+the monitored end sees the direct pulse and, later, its reflection from the far
+end, and the delay between the two gives the position of the discharge.
+
+The chip samples three ADC channels at 100 MS/s. Each detected pulse is
+captured as a 16-sample template, queued, and correlated against the following
+2,048 samples of its own channel (about 1.7 km of XLPE cable). The lag of the
+correlation peak is converted to one of 512 position bins, the charge and count
+histograms of that bin are updated, and a 64-bit event record is sent out of
+the report port. Every detected pulse ends as matched, unmatched or dropped,
+and each outcome has its own counter.
+
+The chip is one flat level, ``pdl_chip``, in IHP SG13G2 with a 70-pad ring. The
+core logic is ``pdl_core``. It runs at 115 MHz and holds about 32,000 cells (an
+estimate until synthesis) and 13 SRAM macros. There are no hardened
+partitions, so the clock tree is built in one view of the whole core.
+
+The size parameter is ``LANES`` in ``pdl_pkg``. It is 12 and may be set from 8
+to 16. Every figure below is given for 12 lanes unless a formula is shown. What
+is seen at the pins and registers is specified in the PENNYROYAL-PDL interface
+specification, and the pinout and hand-off in the PENNYROYAL-PDL integration
+notes.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 32
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``core_clk``
+     - pad ``core_clk``, east
+     - 8.695 ns (115 MHz)
+     - all processing, register file, core side of the SPI bridge
+   * - ``adc_clk``
+     - pad ``adc_clk``, west
+     - 10.0 ns, asynchronous
+     - ADC capture registers and FIFO write sides
+   * - ``spi_sclk``
+     - pad ``spi_sclk``, east
+     - 40 ns or longer, asynchronous, runs only inside frames
+     - SPI frame logic and SPI side of the bridge
+   * - ``report_div_clk``
+     - ``core_clk`` divided by 2 in a core-domain flop, taken after the test
+       clock mux
+     - 17.39 ns
+     - report serializer
+   * - ``report_clk``
+     - output port, the forwarded ``report_div_clk``
+     - 17.39 ns
+     - board
+
+The ``core_clk`` to ``report_div_clk`` transfer is synchronous and needs no
+exception. The report registers run on ``report_div_clk``, so the report port
+gets its own clock at the boundary. The ADC FIFOs, the SPI bridge and the reset
+synchronizers are the only asynchronous crossings. Their paths are bounded by
+one core period (8.695 ns) and are not timed for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 34 30
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocking
+     - Timed by
+   * - ``func``
+     - 0
+     - 0
+     - as in the table above
+     - sign-off
+   * - ``shift``
+     - 1
+     - 1
+     - ``core_clk`` at 40 ns (25 MHz), every domain on ``core_clk``
+     - sign-off
+   * - capture
+     - 1
+     - 0
+     - ``core_clk`` at 40 ns, every domain on ``core_clk``
+     - the project's capture hold check (see `Test`_)
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock, with
+5% OCV. Setup is signed off at the slow corner (1.08 V, 125 C) and hold also at
+the fast corner (1.32 V, -40 C). The typical corner is 1.20 V, 25 C.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 24 24
+
+   * - Reset
+     - Reach
+     - Assertion and release
+     - Minimum length
+   * - ``rst_n`` (pad, active low)
+     - every flop of the chip, but not the memories
+     - asynchronous assertion, release through a two-flop synchronizer in
+       the ``core_clk`` and in the ``adc_clk`` domain
+     - 100 ns low with ``core_clk`` and ``adc_clk`` running
+   * - soft reset (``dp_rst``, active high)
+     - the core datapath listed below
+     - synchronous, asserted by a write of 1 to CTRL.SOFT_RESET
+     - exactly 16 core cycles (139 ns), fixed by the register file
+   * - ``spi_cs_n`` high
+     - SPI bit counter, shift register and frame state, which ``rst_n`` also
+       resets
+     - asynchronous, released at the falling edge of ``spi_cs_n``
+     - 40 ns high
+
+``rst_n`` is not synchronized into ``spi_sclk``, because that clock runs only
+inside frames and a synchronizer there would hold the first bits of the first
+frame in reset. The host keeps ``spi_cs_n`` high while ``rst_n`` is low, so
+``spi_sclk`` is stopped when the SPI-side flops leave reset and the release has
+no timing hazard. A low time of 100 ns gives at least 11 ``core_clk`` and 10
+``adc_clk`` edges. That is more than the two synchronizer stages and the deepest
+pipeline (under 10 cycles) need. The memories are not reset, so the histograms
+must be cleared after power-up before they are read.
+
+The soft reset clears the core-clock datapath. It reaches the front-end state
+after each FIFO (baseline, detector, template capture and the ring writer's
+sample counters), the pulse queue, the correlator, the peak finder, the
+position unit pipeline, the histogram pipelines, ``event_report`` and the
+counters DETECTED, MATCHED, UNMATCHED, DROPPED_FULL, DROPPED_LATE, SEARCHES and
+RECORDS. It does not reach the register settings, IRQ_STATUS, DONE_STAMP, the
+core cycle counter, the round-trip averages and reciprocals, the memory
+contents, the ADC FIFOs, the ``adc_clk`` domain or the SPI side. A histogram
+clear in progress is aborted. The record FIFO is flushed, and a record being
+serialized is cut off. The deepest pipeline is under 10 cycles, so 16 cycles
+clear it with margin.
+
+A rising ``spi_cs_n`` resets only the frame logic. The bridge's request toggle,
+held address, held write data and acknowledge synchronizer are reset by
+``rst_n`` alone, so that a frame which ends just after its last edge still
+delivers exactly one access with the data sent.
+
+Crossings with one side in reset
+--------------------------------
+
+``rst_n`` asserts every domain at once, so one side of a crossing is in reset
+alone only during the release, for at most three cycles of the slower clock,
+and during a soft reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Crossing
+     - Side in reset
+     - What the other side sees
+   * - ADC FIFO
+     - write side (``adc_clk`` release pending)
+     - The read side sees an empty FIFO and pops nothing.
+   * - ADC FIFO
+     - read side (``core_clk`` release pending)
+     - The write side sees the read pointer at zero and keeps writing. The
+       release skew is at most three cycles, which the eight entries absorb.
+   * - ADC FIFO
+     - core datapath in soft reset
+     - The read side keeps popping and the samples are discarded, so the write
+       side sees a normal reader.
+   * - SPI bridge
+     - core side (``core_clk`` release pending)
+     - Nothing, because a request comes no earlier than the 16th edge of a
+       frame.
+   * - SPI bridge
+     - SPI frame logic (``spi_cs_n`` high)
+     - The core sees no new request. A request already toggled is served with
+       its held address and data, which ``spi_cs_n`` does not reset.
+   * - SPI bridge
+     - core datapath in soft reset
+     - The register file is not reset and register accesses complete. A
+       histogram read is held and served after the soft reset ends.
+   * - report
+     - core datapath in soft reset
+     - The record FIFO is empty and ``report_valid`` falls at the next edge of
+       ``report_div_clk``.
+
+No port accepts a transfer while the logic behind it is in reset. ADC samples
+that arrive while the ``adc_clk`` domain is in reset are not written, and those
+that arrive during a soft reset are discarded at the FIFO read side. SPI frames
+are not sent while ``rst_n`` is low, and a histogram read that reaches the core
+during a soft reset waits until it ends. The first ADC sample after the
+``adc_clk`` synchronizer releases is written, and a frame may start as soon as
+``rst_n`` is high, because the core side leaves reset within three core cycles,
+long before the request at the 16th edge.
+
+
+Units
+=====
+
+Unit names are module names, one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``adc_capture``
+     - adc
+     - input registers of one channel beside its pads
+   * - ``adc_fifo``
+     - adc to core
+     - 8 entries of 10 bits, Gray pointers, two-flop synchronizers
+   * - ``baseline``
+     - core
+     - running baseline, signed 11-bit difference, saturated 10-bit sample
+   * - ``pulse_detect``
+     - core
+     - threshold, peak and dead time
+   * - ``template_capture``
+     - core
+     - 16-sample template, time stamp and apparent charge
+   * - ``ring_writer``
+     - core
+     - packs four samples with flags into a word and writes the ring
+   * - ``pulse_queue``
+     - core
+     - 16 pending pulses, start rule, both drop rules, reflection absorption
+   * - ``correlator``
+     - core
+     - ``LANES`` lanes of 10x8 multiply-accumulate, sample window, template
+       broadcast
+   * - ``peak_finder``
+     - core
+     - best lag and match test
+   * - ``position_unit``
+     - core
+     - round-trip average, sequential reciprocal divider, lag to bin
+   * - ``histogram``
+     - core
+     - one per channel, read-modify-write with forwarding, readout and clear
+   * - ``event_report``
+     - core to report
+     - record FIFO and byte serializer
+   * - ``spi_target``
+     - spi
+     - mode 0 target, frame logic reset by ``spi_cs_n``
+   * - ``spi_bridge``
+     - spi to core
+     - request and acknowledge toggles with held data
+   * - ``register_file``
+     - core
+     - settings, counters, interrupts, soft reset, configuration registers
+
+``front_end`` holds one channel's units from ``adc_capture`` to
+``ring_writer``. SRAMs, clock gates (``pdl_clock_gate``), clock muxes (``pdl_clock_mux``),
+synchronizers (``pdl_sync``, ``pdl_reset_sync``), pads (``pdl_pad_in``,
+``pdl_pad_out``, ``pdl_pad_supply``) and the scan-out anchors (``pdl_scan_tap``)
+are behind wrappers.
+
+Front end
+---------
+
+``adc_capture`` registers the 10-bit pad data on ``adc_clk`` and ``adc_fifo``
+carries it into the core. The FIFO is written on every ``adc_clk`` cycle and
+read on every core cycle in which it is not empty, so it never fills (an RTL
+assertion checks this). The read side gives a stream of samples ``x`` at about
+0.87 per core cycle. A 25-bit ``sample_count`` numbers the samples popped since
+the last reset, from 0.
+
+The baseline is a 16-bit accumulator, reset to 32,768::
+
+   base = acc[15:6]
+   d11  = x - base                  signed 11 bits, -1023 to 1023
+   s10  = d11 saturated to -512 .. 511
+   sat  = (d11 != s10)
+   acc  = acc + x - base            on each sample outside a freeze
+
+``d11`` uses the base before the sample's own update. The ring and the
+correlator take ``s10`` with its flag ``sat``, and the charge is summed from
+``d11``. A sample ``x`` is carried unclipped only while
+``base - 512 <= x <= base + 511``. With the baseline at mid-scale (512) that is
+the whole input range, and with the baseline at code 600 a pulse to code 40
+(``d11`` = -560) is clipped to -512 in the ring and the template while its charge
+is exact.
+
+The detector is armed from sample index 64 on, while its channel is enabled
+(CTRL.CH_ENABLE) and outside the dead time. It triggers at sample ``n`` when
+``|d11| >= THRESHOLD``. The peak ``p`` is the first sample of largest ``|d11|``
+among samples ``n`` to ``n+7``, and the time stamp is ``t0 = p - 4``. The
+detector re-arms at ``n + DEAD``, where DEAD is DEAD_TIME with values below 24
+taken as 24. The baseline is frozen for samples ``n`` to ``n + DEAD - 1``, the
+trigger sample included. DETECTED counts at the trigger.
+
+``template_capture`` forms::
+
+   template[k] = s10[t0 + k] >>> 2            signed 8 bits, k = 0 .. 15
+   charge      = sum of d11[t0 + k]           signed 16 bits
+
+The charge is at most 16 x 1,023 = 16,368 in magnitude and cannot overflow.
+Capture ends when sample ``t0 + 15`` arrives, at most 18 samples after the
+trigger, and the descriptor {channel, t0, charge, template} is held until the
+queue takes it. The dead time of at least 24 samples ensures that it is taken
+before the next pulse of the channel is captured.
+
+Ring buffer
+-----------
+
+Each channel keeps its last 4,096 samples in 1,024 words of four samples, in
+two 512x64 macros. The word for samples ``4w`` to ``4w+3`` is written when
+sample ``4w+3`` arrives. Slot ``i`` holds sample ``4w+i`` in bits
+``[16i+15:16i]`` as follows: ``[9:0]`` ``s10``, ``[10]`` ``sat``, ``[11]``
+``|d11| >= THRESHOLD`` and ``[15:12]`` zero. Word address ``a = w mod 1024``
+selects the macro by ``a[0]`` and the row by ``a[9:1]``, so consecutive words
+alternate between the two macros.
+
+The writer has priority at the macro port, and a correlator read that collides
+with a write waits one cycle. Read data are valid exactly two cycles after the
+read is granted (the macro read and the wrapper's output register). The writer
+count ``wr_count`` (16 bits) advances by 4 when a word is written.
+
+Pulse queue
+-----------
+
+The queue holds 16 pulses in one 64x64 macro, four rows per slot at rows
+``4*slot`` to ``4*slot + 3``. Row 0 holds template samples 0 to 7 (sample 0 in
+bits 7:0), row 1 samples 8 to 15, and row 2 holds ``t0`` in bits 24:0, the
+charge in bits 40:25 and the channel in bits 42:41. Row 3 is neither written
+nor read and keeps the slot address a shift. Each slot also holds, in flops, a
+valid bit, the channel, ``t0[15:0]`` and its enqueue order.
+
+The lead of an entry is ``(wr_count - t0) mod 2^16`` on its own channel.
+Descriptors are enqueued one at a time with priority A, B, C. A pulse that finds
+all 16 slots valid is dropped (DROPPED_FULL). An entry whose lead exceeds
+``D_KEEP`` is dropped (DROPPED_LATE) as soon as it expires, because a sweep
+checks every slot at least once in 16 cycles, and it is checked again at
+dequeue. When the correlator asks for work, the queue gives it the oldest entry
+in enqueue order whose lead has reached ``D_START``. Entries of one channel
+become eligible in order. The derivation of both limits is in `Search timing`_.
+
+When a search of channel ``c`` matches at lag ``L``, every queued entry of
+channel ``c`` with ``|t0' - (t0 + L)| <= 8`` (mod 2^16) is removed and counted as
+MATCHED, without a record or a histogram update. This absorbs the reflection,
+which crosses the threshold on its own and would otherwise be searched as a
+pulse. Without it about half the searches under saturation go to reflections,
+which leaves some 20,000 pairs per second against the 40,000 required, while the
+search rate still meets its limit.
+
+Correlator and peak finder
+--------------------------
+
+The correlation over the whole look-ahead is::
+
+   corr(L) = sum over k = 0 .. 15 of template[k] * s10[t0 + L + k]
+             L = 0 .. 2047, signed 22 bits
+
+The lags are computed in ``G = ceil(2048 / LANES)`` groups (171 at 12 lanes).
+Group ``g`` computes lags ``g*LANES`` to ``g*LANES + LANES - 1`` in 16 cycles,
+with template coefficient ``k`` broadcast to every lane in cycle ``k``. Lags of
+2,048 and above in the last group are ignored. A shift register feeds lane
+``j`` the sample ``s10[t0 + g*LANES + j + k]`` in cycle ``k``, which takes a
+window of ``N_WIN = LANES + 15`` samples (27) per group and ``LANES`` new samples
+from one group to the next. The feeder reads ring words two words (8 samples,
+``FEED_LEAD``) ahead of the window. An RTL assertion checks that every ring word
+read has been written and has not yet been overwritten.
+
+The peak finder keeps the largest ``corr(L)`` over ``MIN_LAG <= L <= 2047`` as
+``best`` (the smallest lag wins a tie) and ``ref = corr(0)``. The search matches
+when ``ref > 0`` and ``best * 64 >= ref * MATCH_RATIO``, both sides compared as
+signed 30-bit products, so a negative ``best`` never matches. A match goes to
+the position unit. Otherwise UNMATCHED is counted. SEARCHES counts every
+completed search and DONE_STAMP latches it with the core cycle counter.
+
+Position unit
+-------------
+
+A discharge at distance ``x`` from the monitored end of a cable of length
+``l`` reaches the sensor directly and again, by way of the far end,
+``2(l - x)/v`` later. With the round trip ``T = 2l/v``, the matched lag is
+``L = T(1 - x/l)``, and the bin ``512 (T - L)/T`` is the position in 512ths of
+the cable length, with bin 0 at the monitored end.
+
+Each channel keeps ``T_avg``, 16 bits unsigned in 1/16 of a sample, reset to
+0x7FF0 (2,047 samples) and writable as ROUND_TRIP. A sequential restoring
+divider recomputes the 19-bit reciprocal ``R = floor(2^27 / max(T_avg, 512))``
+whenever ``T_avg`` changes. It takes at most 40 cycles, and a change during a
+division is divided again once that one is done. The reset value of ``R`` is
+4,098. For a normal match::
+
+   bin = 0                                          if (L << 4) >= T_avg
+   bin = min(511, ((T_avg - (L << 4)) * R) >> 18)   otherwise
+
+The bin uses the last completed ``R`` at the cycle the match is committed.
+While CAL_MODE is set for a channel, each match on it is a calibration pair from
+a pulse injected at the monitored end, whose reflection lag is the full round
+trip::
+
+   e     = (L << 4) - T_avg        signed 17 bits
+   T_avg = T_avg + (e >>> 3)       rounds toward minus infinity
+
+A calibration match sends a record with the calibration flag and bin 0, updates
+no histogram, and raises the calibration interrupt.
+
+Histograms
+----------
+
+Each channel has a charge histogram in a two-port 512x32 macro and a count
+histogram in a two-port 512x16 macro. Port A reads and port B writes. One
+operation is issued per cycle with priority update, then read, then a clear
+step. An update adds the charge magnitude (16 bits unsigned) to the charge bin,
+saturating at 0xFFFFFFFF, and 1 to the count bin, saturating at 0xFFFF.
+
+An update reads the bin on port A and registers the macro output directly. In
+the next stage it compares its bin against the updates still in flight (9-bit
+compares), selects the newest value, adds with saturation and writes port B.
+Updates can follow each other to the same bin in every cycle, so the compare,
+the forward select and the 32-bit add must fit in one core cycle. The order in
+which updates, reads and clears see each other is given in the interface
+specification, section Requests that meet.
+
+Event report
+------------
+
+A matched search, calibration included, commits one record into a four-entry
+FIFO in the core domain, and RECORDS counts it. If the FIFO is full the
+correlator waits before it commits, which cannot happen at the rated load
+because a record takes 139 ns to send and a search about 24 us. The serializer
+runs on ``report_div_clk`` and sends a record as eight bytes. The record format
+and framing are in the interface specification.
+
+SPI target and bridge
+---------------------
+
+``spi_target`` shifts the frame on ``spi_sclk``. After the command of a read, or
+the data of a write, the SPI side of ``spi_bridge`` holds {rw, address, write
+data} and toggles its request. The core side synchronizes the toggle through two
+flops, performs the access, holds the read data and toggles the acknowledge. The
+SPI side loads the read data at the 24th edge of the frame, 320 ns after the
+command ends at 25 MHz. The slowest access is a histogram read that arrives as a
+soft reset begins. It takes three cycles to synchronize, 16 cycles of soft
+reset and the histogram read path, which is budgeted at 8 cycles, so 27 cycles
+(235 ns) in all.
+
+
+Search timing
+=============
+
+The ring is written at ``100 / 115 = 20 / 23`` samples per core cycle. A search
+reads ``LANES`` new samples per 16 cycles, 0.75 per cycle at 12 lanes, which is
+slower than the writer. Once a search has started the reader therefore never
+overtakes the writer, and the last lag group, not the first sample, sets the
+deadline.
+
+Start rule
+----------
+
+A search may start when the writer is far enough ahead that every group finds
+its samples written. Group ``g`` begins in cycle ``16g`` of the multiply phase
+and needs the first ``g*LANES + N_WIN + FEED_LEAD`` samples from ``t0`` on,
+while the writer has added ``floor(16g * 20/23)`` samples since the start.
+With one word (4 samples) of margin::
+
+   D_START = max over g of (g*LANES + N_WIN + FEED_LEAD - floor(16g * 20/23)) + 4
+
+At 12 lanes the maximum is at ``g = 0``, where the term is
+``N_WIN + FEED_LEAD = 27 + 8``, so ``D_START`` is 39 samples (0.39 us after
+``t0``). From 14 lanes up the search reads faster than the writer and the
+maximum moves to the last group. A search therefore starts almost as
+soon as the template is captured, and an idle correlator does not let a second
+pulse age toward its deadline.
+
+Deadline
+--------
+
+The first sample of group ``g`` is ``t0 + g*LANES``. It is read by the end of
+cycle ``16(g+1)``, when the writer has added ``ceil(16(g+1) * 20/23)`` samples,
+and it is overwritten when the writer reaches 4,096 samples past it. With 8
+samples of margin, because the writer writes whole words and the feeder reads
+two words ahead::
+
+   D_KEEP = min over g of (4096 - 8 - (ceil(16(g+1) * 20/23) - g*LANES))
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 20 18 18
+
+   * - Limit at 12 lanes
+     - Group
+     - First sample past ``t0``
+     - Writer advance
+     - Lead
+   * - last lag group (``D_KEEP``)
+     - 170
+     - 2,040
+     - 2,380
+     - 3,748
+   * - first sample
+     - 0
+     - 0
+     - 14
+     - 4,074
+
+Sample ``t0 + g*LANES`` is already needed in group ``g - 1``, so the bound
+leaves close to two groups (32 cycles) for the queue read and window fill
+between the dequeue and the multiply phase. An entry is kept while its lead is
+at most 3,748 samples, so it expires 37.48 us after ``t0``. A rule set on the
+first sample alone would keep leads from 3,749 to 4,074 whose later groups read
+samples already overwritten.
+
+Search overhead
+---------------
+
+The multiply phase is ``16 * G`` cycles, 2,736 at 12 lanes, against
+32,768 / 12 = 2,730.67, so the rounding to whole groups costs 5.33 cycles. The
+limit of 32,768 / ``LANES`` + 110 cycles per search (2,840.67 cycles, 24.70 us)
+leaves at most 104.67 cycles for the fixed overhead. The items below are design
+targets. The measured overhead is the workload run's search cycles less
+32,768 / ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Item
+     - Target
+     - Work
+   * - queue read
+     - 6
+     - choose the entry and read its three queue rows through the two-cycle
+       macro read
+   * - window fill
+     - 12
+     - read about nine ring words for the first window and ``FEED_LEAD``
+       through the two-cycle read, with the writer's priority
+   * - multiply drain
+     - 4
+     - product, accumulate and lane output registers after the last
+       coefficient
+   * - peak compare
+     - 8
+     - compare the last group's lanes with ``best`` and form the two match
+       products
+   * - result
+     - 6
+     - bin product in the position unit, record commit, counters and
+       absorption
+   * - total
+     - 36
+     - limit 104.67
+
+The queue read and window fill of the next search may overlap the drain and
+compare of the current one, which only lowers the total. At the target a search
+takes 2,772 cycles (24.10 us) and the three channels together get about 41,490
+searches per second. At the limit they get 40,480.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 20 14
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+   * - ring buffers, two per channel
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 6
+   * - pulse queue
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 1
+   * - charge histograms
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 3
+   * - count histograms
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 402.61 x 219.77
+     - 3
+
+The macros take 1.668 mm2. Each wrapper ties ``*_BIST_EN`` low and ``*_DLY``
+high and registers the macro output directly, with no logic before the flop.
+The slow-corner clock-to-output is 6.3 to 6.9 ns for the 512-word macros and 5.0
+to 5.5 ns for the 64x64, against a period of 8.695 ns, so every read costs two
+cycles and a macro's clock must not arrive later than its capture flops'. Input
+hold into the macros is up to 1.4 ns at the slow corner, so their address and
+data pins need hold buffering. The kit's fast SRAM Liberty is characterized at
+-55 C rather than -40 C, and fast-corner figures at the macros rest on it.
+
+
+Floorplan
+=========
+
+The die is square and derived from the core outward. Each side needs, from the
+die edge inward:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Width (um)
+   * - seal ring
+     - 36
+   * - bond pads outside the pad cells
+     - 70
+   * - pad row
+     - 180
+   * - core ring and pad-to-core routing
+     - 50
+   * - per side
+     - 336
+
+The core is an L with a bounding box of ``W`` by ``W``. Its northeast notch of
+``W/3`` by ``W/3`` is a placement and routing blockage on every layer up to
+Metal5 and stays empty for the next revision's analog front end. The L has an
+area of ``8/9 W^2``. ``W`` is set so that the standard cells at synthesis and
+the macros fill 52% of it::
+
+   W = sqrt((A_cells + A_macros) / 0.52 / (8/9))
+
+With about 0.6 mm2 of cells and 1.668 mm2 of macros the L is 4.36 mm2, ``W`` is
+about 2,215 um and the notch about 738 um square. The die is then
+2,215 + 2 x 336 = 2,887 um, about 2,900 um (8.3 mm2). The outline is fixed at
+RTL freeze from the standard-cell area of that synthesis, and these figures
+rest on the estimate until then. A die of 2,700 um would leave 242.5 um per side
+and has no room for the bond pads and seal ring.
+
+Pads are 80 um wide and the corners 180 um. At a 2,887 um die each side has
+about 2,315 um between the corners, which holds the 26 pads of the south side
+(2,080 um). The north pads stay west of the notch and the east pads below it,
+and each of those stretches is about 1,500 um long for 12 and 15 pads. The ring
+positions beside the notch, on the north side east of it and on the east side
+above it, hold only fillers, so the next revision can place its analog pads
+there without moving any pad of this die. The pads by side are listed in the
+integration notes.
+
+Macros
+------
+
+The twelve large macros form an L along the west and south edges of the core,
+and every macro has a 40 um halo. Orientations are R0 and MX only, because the
+signal pins are on Metal2 at the bottom edge.
+
+* The west arm holds the three ring-buffer pairs. Each pair is two macros whose
+  pin edges face a 100 um logic channel. Channel B's pair is at the top, nearest
+  its north pads. Channel A's pair is at the height of channel A's pads with its
+  channel opening onto them. Channel C's pair is lowest.
+* The south row holds two histogram pairs, each a 512x32 macro below with its
+  pins up facing a 512x16 macro above with its pins down. The gaps between them,
+  at least 80 um (two halos), line up with the channel C and report pads and
+  hold their capture and launch registers.
+* The third histogram pair stands in the east arm just above the east end of the
+  row. Three 512x32 macros in the row would take 2,056.5 um and leave gaps under
+  the 80 um that global routing needs between SRAMs on this kit.
+* The pulse queue macro and the correlator sit at the inner corner where the
+  arms meet, to keep the ring read buses, the template fanout and the histogram
+  feeds short.
+
+The front ends of channels A and B sit at their pads and at the mouths of their
+ring-buffer channels. The SPI target, register file and reset logic sit in the
+east arm beside their pads, and the position unit lies between the correlator
+and the histogram arm.
+
+Routing layers
+--------------
+
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power only.
+The SRAMs block Metal1 to Metal4, so over the macros only Metal5 is open, and
+the power stripes there share it with signals.
+
+
+Power grid
+==========
+
+Core supply comes from six VDD and six VSS pads, two of each on the west, south
+and east sides. Each side also has one IOVDD and IOVSS pair for the pad ring.
+The grid has:
+
+* a core ring that follows the L, on TopMetal1 for vertical and TopMetal2 for
+  horizontal segments, joined to the supply pads,
+* straps over the whole core, TopMetal1 vertical and TopMetal2 horizontal,
+* Metal5 stripes over the macros that reach their Metal4 supply pins (``VDD!``,
+  ``VDDARRAY!`` and ``VSS!``),
+* Metal1 rails in the standard-cell rows.
+
+The north arm has no supply pads of its own, and its straps are fed from the
+west pads through the grid. Two TopMetal2 lines keep 5 um apart wherever either
+of them is 5 um wide or more and they run side by side for over 50 um (the kit's
+rule TM2.bR). The rule holds in rings, straps and pad connections alike, for a
+wide line beside a narrow one as well as for two wide lines. Ring and strap
+widths are chosen in the power-grid script against the current-density and IR
+budgets below.
+
+
+Clock structure
+===============
+
+``core_clk`` enters at the east pad, far from the west-edge macros. Its trunk,
+from the pad to the first branching buffers, is routed on double-width,
+double-spaced wiring. The tree must reach every sink within 3.5 ns of the pad at
+the slow corner, with at most 0.6 ns of skew, and no macro's clock may arrive
+later than the clock of the flops that capture its output. The insertion was
+estimated at 2.3 to 3.0 ns in review, and the routed figure comes from the
+clock-tree run.
+
+Clock gates (``sg13g2_slgcp_1``) gate the correlator lanes and window (enabled
+while searching), each histogram pipeline, the position unit divider and the
+report serializer. Their test enable is ``scan_en``.
+
+``adc_clk`` enters at the west pad and reaches the capture registers and FIFO
+write sides of all three channels, on the west, north and south edges. The ADC
+input window needs hold buffering at the capture registers once the ``adc_clk``
+insertion exceeds about 0.85 ns at the fast corner. ``spi_sclk`` serves a small
+tree in the east arm. The ``report_div_clk`` divider flop sits in the core domain,
+and its output passes the test clock mux before it drives the report registers
+and the ``report_clk`` pad.
+
+Test clock muxes (``sg13g2_mux2_2``) put the ``adc_clk``, ``spi_sclk`` and
+``report_div_clk`` domains on ``core_clk`` while ``test_mode`` is 1.
+
+
+Peak workload
+=============
+
+The peak workload has all three channels enabled, with every pulse a discharge
+followed by its far-end reflection. Each channel gets a pulse about every 25 us,
+which keeps the queue from emptying, so the correlator is saturated. Every
+matched pair updates its histogram, and the SPI host reads counters and
+histogram bins throughout. The testbench's workload run (``+test=workload``)
+supplies this load and its activity for power. It reports the mean cycles
+between search completions while saturated (``FIGURE search_cycles``, from
+DONE_STAMP), ``LANES`` (``FIGURE lanes``, from CONFIG) and the matched pairs per
+second.
+
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Item
+     - Budget
+     - Measured by
+   * - utilization
+     - 52% of the L at the outline freeze
+     - project script over the L
+   * - static IR drop
+     - 2% per rail at 1.25 times the workload power, so 1.6% at the workload
+       power
+     - sign-off IR analysis
+   * - current density
+     - 60% of the LEF DC limit at 1.25 times the workload power, so 48% at the
+       workload power, in every ring, strap and via
+     - project script on the sign-off current files
+   * - core clock insertion
+     - 3.5 ns or less from the pad, slow corner
+     - project script on the routed design
+   * - core clock skew
+     - 0.6 ns or less
+     - project script on the routed design
+   * - clock trunk
+     - double width, double spacing from pad to first branching buffers
+     - project script on the routed design
+   * - cells
+     - 32,000 planned, 64,000 ceiling
+     - sign-off size
+   * - throughput
+     - 32,768 / ``LANES`` + 110 cycles per search at most
+     - sign-off goal on the workload run's figures
+
+Static drop and current density scale with the load, so each limit at 1.25
+times the workload power is divided by 1.25 to give the limit at the workload
+power. The derating to 60% covers a 125 C junction over a 20-year life in a
+substation cabinet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Layer
+     - LEF DC limit
+     - 60%
+     - 48% (at workload)
+   * - Metal1
+     - 1.0 mA/um
+     - 0.6 mA/um
+     - 0.48 mA/um
+   * - Metal2 to Metal5
+     - 2.0 mA/um
+     - 1.2 mA/um
+     - 0.96 mA/um
+   * - Via1 to Via4
+     - 0.4 mA/cut
+     - 0.24 mA/cut
+     - 0.192 mA/cut
+   * - TopVia1
+     - 1.4 mA/cut
+     - 0.84 mA/cut
+     - 0.672 mA/cut
+   * - TopVia2
+     - 10 mA/cut
+     - 6.0 mA/cut
+     - 4.8 mA/cut
+   * - TopMetal1
+     - 15 mA/um
+     - 9.0 mA/um
+     - 7.2 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 9.6 mA/um
+     - 7.68 mA/um
+
+
+Test
+====
+
+Every flop is a scan flop, inserted by the flow, and the macros are outside the
+chains. Eight chains of equal length are stitched by location after the first
+global placement. Chains 0 to 3 enter on ``adc_a[3:0]`` and chains 4 to 7 on
+``adc_c[3:0]``, and chain ``k`` leaves on ``report_data[k]`` through the test
+mux. The last flop of each chain drives the buffer of a ``pdl_scan_tap``,
+whose input the flow moves from its tie-off to the chain. No chain ends on the
+first stage of a synchronizer. ``scan_en`` drives the scan enable of every scan
+flop and the test enable of every clock gate through a buffer tree.
+
+While ``test_mode`` is 1 the test clock muxes put every domain on ``core_clk``,
+the synchronized resets are replaced by ``rst_n``, and ``report_data`` carries
+the scan outputs. Shift runs at 25 MHz with budgets of 0 and 20 ns at the scan
+pins.
+
+In capture (``test_mode`` 1, ``scan_en`` 0) every domain is on ``core_clk``,
+and the paths that ``func`` treats as asynchronous, from the ADC FIFO storage
+and the SPI bridge into the core and back, become synchronous. Neither ``func``
+nor ``shift`` checks their hold. A project timing check therefore times capture
+at every corner, with every domain on ``core_clk`` at 25 MHz and without the
+asynchronous exceptions, and its hold violations are repaired. The check is
+written with the layout flow.
+
+
+Verification
+============
+
+A bit-accurate reference model and a self-checking testbench are written from
+this specification. The testbench drives the pins of ``pdl_chip`` and checks
+records, counters and histogram bins against the model, and the outcome
+invariant in the interface specification. Its runs are selected by plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Checks
+   * - ``+test=smoke``
+     - pulses on each channel, records, counters and histogram bins
+   * - ``+test=deadline``
+     - an entry whose lead passes ``D_KEEP`` before its search is dropped as
+       late
+   * - ``+test=workload``
+     - the peak workload, search cycles against the limit, matched pairs per
+       second
+   * - ``+test=saturation``
+     - baseline 88 codes off centre and a pulse to the far rail, charge and
+       flags
+   * - ``+test=spi_reset``
+     - a write in the first frame after ``rst_n``, ``rst_n`` in mid-frame,
+       ``spi_cs_n`` rising half a period after the last edge of a write
+   * - ``+test=reflection``
+     - the reflection is absorbed and counted, not searched
+   * - ``+test=coincident``
+     - pulses on two channels at one sample with the correlator idle are both
+       searched
+   * - ``+test=resets``
+     - each reset alone in mid-traffic at its minimum length, together, and an
+       access in the first cycle after each
+   * - ``+test=histogram``
+     - back-to-back updates to one bin, a clear during updates, readout order
+   * - ``+test=calibration``
+     - calibration average, reciprocal and bin mapping
