@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+import argparse
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = Path("tests/cases")
+PYTHON = sys.executable
+
+
+def cases(out):
+    em, tm2, trunk, share = CASES / "check_em", CASES / "check_tm2_spacing", CASES / "check_clock_trunk", CASES / "check_utilization"
+    clock, scan, reset = CASES / "check_clock", CASES / "scan_shift", CASES / "reset_sim"
+    em_command = [PYTHON, "scripts/check_em.py", "--def", str(em / "grid.def"), "--ir"]
+    clock_command = [PYTHON, "scripts/check_clock.py", "--signoff-dir", str(out / "no_signoff_run")]
+    return [
+        ("check_em", "good", em_command + [str(em / "good")], True, "EM PASS"),
+        ("check_em", "ring_over", em_command + [str(em / "ring_over")], False, "over 60%"),
+        ("check_em", "via_over", em_command + [str(em / "via_over")], False, "over 60%"),
+        ("check_em", "garbled", em_command + [str(em / "garbled")], False, "unreadable number"),
+        ("check_em", "missing", em_command + [str(em / "missing")], False, "no such current file"),
+
+        ("check_tm2_spacing", "good", [PYTHON, "scripts/check_tm2_spacing.py", str(tm2 / "good.gds")], True, "SPACING PASS"),
+        ("check_tm2_spacing", "wide_beside_narrow", [PYTHON, "scripts/check_tm2_spacing.py", str(tm2 / "wide_beside_narrow.gds")], False, "2.000 um apart"),
+        ("check_tm2_spacing", "wide_beside_wide", [PYTHON, "scripts/check_tm2_spacing.py", str(tm2 / "wide_beside_wide.gds")], False, "4.000 um apart"),
+        ("check_tm2_spacing", "fill_beside_wide", [PYTHON, "scripts/check_tm2_spacing.py", str(tm2 / "fill_beside_wide.gds")], False, "3.000 um apart"),
+        ("check_tm2_spacing", "missing", [PYTHON, "scripts/check_tm2_spacing.py", str(tm2 / "absent.gds")], False, "cannot run"),
+
+        ("check_clock", "balanced", clock_command + ["--config", str(clock / "clock.toml"), "--flow-spef", str(clock / "balanced.spef"),
+                                                     "--out", str(out / "clock_balanced")], True, "CLOCK PASS"),
+        ("check_clock", "late_branch", clock_command + ["--config", str(clock / "clock.toml"), "--flow-spef", str(clock / "late_branch.spef"),
+                                                        "--out", str(out / "clock_late")], False, "skew 0.9"),
+        ("check_clock", "slow_branch", clock_command + ["--config", str(clock / "clock.toml"), "--flow-spef", str(clock / "slow_branch.spef"),
+                                                        "--out", str(out / "clock_slow")], False, "insertion 5."),
+        ("check_clock", "tight_slew", clock_command + ["--config", str(clock / "tight_slew.toml"), "--flow-spef", str(clock / "balanced.spef"),
+                                                       "--out", str(out / "clock_tight")], False, "slew 0.1"),
+        ("check_clock", "no_parasitics", clock_command + ["--config", str(clock / "clock.toml"), "--flow-spef", str(clock / "absent.spef"),
+                                                          "--out", str(out / "clock_absent")], False, "cannot run"),
+
+        ("check_clock_trunk", "trunk", [PYTHON, "scripts/check_clock_trunk.py", str(trunk / "trunk.def")], True, "TRUNK PASS"),
+        ("check_clock_trunk", "single_spacing", [PYTHON, "scripts/check_clock_trunk.py", str(trunk / "single_spacing.def")], False, "spaces Metal2 at 0.21"),
+        ("check_clock_trunk", "single_width", [PYTHON, "scripts/check_clock_trunk.py", str(trunk / "single_width.def")], False, "0.2 um wide"),
+        ("check_clock_trunk", "no_rule", [PYTHON, "scripts/check_clock_trunk.py", str(trunk / "no_rule.def")], False, "no non-default rule"),
+        ("check_clock_trunk", "tapered", [PYTHON, "scripts/check_clock_trunk.py", str(trunk / "tapered.def")], False, "(tapered)"),
+
+        ("check_utilization", "within_band", [PYTHON, "scripts/check_utilization.py", str(share / "within_band.def"), "--band", "47", "57"], True, "51.93%"),
+        ("check_utilization", "over_band", [PYTHON, "scripts/check_utilization.py", str(share / "over_band.def"), "--band", "47", "57"], False, "66.78%"),
+        ("check_utilization", "cut_short", [PYTHON, "scripts/check_utilization.py", str(share / "cut_short.def"), "--band", "47", "57"], False, "cut short"),
+
+        ("scan_shift", "chains", [PYTHON, "scripts/scan_shift.py", "--netlist", str(scan / "chains.v"), "--out", str(out / "scan_chains")], True, "SCAN PASS"),
+        ("scan_shift", "dead_enable", [PYTHON, "scripts/scan_shift.py", "--netlist", str(scan / "dead_enable.v"), "--out", str(out / "scan_dead")], False, "chain 2: cycle"),
+        ("scan_shift", "broken_chain", [PYTHON, "scripts/scan_shift.py", "--netlist", str(scan / "broken_chain.v"), "--out", str(out / "scan_broken")], False, "reaches 0 scan inputs"),
+
+        ("reset_sim", "rtl", [PYTHON, "scripts/reset_sim.py", "--rtl", str(reset / "chip_rtl.sv"), "--out", str(out / "reset_rtl")], True, "RESET PASS"),
+        ("reset_sim", "unreset_valid_rtl", [PYTHON, "scripts/reset_sim.py", "--rtl", str(reset / "unreset_valid_rtl.sv"), "--out", str(out / "reset_rtl_bad")], False, "report_valid x"),
+        ("reset_sim", "netlist", [PYTHON, "scripts/reset_sim.py", "--netlist", str(reset / "chip_netlist.v"), "--out", str(out / "reset_netlist")], True, "RESET PASS"),
+        ("reset_sim", "unreset_irq_netlist", [PYTHON, "scripts/reset_sim.py", "--netlist", str(reset / "unreset_irq_netlist.v"), "--out", str(out / "reset_netlist_bad")], False, "irq x"),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run each project check on its good and bad inputs")
+    parser.add_argument("--only", nargs="+", help="checks to run")
+    parser.add_argument("-v", "--verbose", action="store_true", help="print each check's output")
+    parser.add_argument("--out", type=Path, default=Path("build/checks/tests"), help="folder for the checks' own files")
+    args = parser.parse_args()
+
+    out = args.out if args.out.is_absolute() else ROOT / args.out
+    out.mkdir(parents=True, exist_ok=True)
+    failed = 0
+    for check, name, command, passes, marker in cases(out):
+        if args.only and check not in args.only:
+            continue
+        start = time.monotonic()
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        # a bad input must fail for the reason it was made for, not for some other one
+        right = (result.returncode == 0) == passes and marker in output
+        failed += not right
+        expected = "pass" if passes else "fail"
+        seen = "passed" if result.returncode == 0 else "failed"
+        print(f"{'ok ' if right else 'BAD'} {check:<18} {name:<20} expected to {expected}, {seen} ({time.monotonic() - start:.1f} s)")
+        if args.verbose or not right:
+            print("    " + "\n    ".join(output.strip().splitlines()[-12:]))
+    print(f"{'CHECK TESTS PASS' if not failed else f'CHECK TESTS FAIL: {failed} cases'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
