@@ -88,7 +88,8 @@ module event_report (
 
   assign report_data = shift[63:56];
 
-  // the serializer never passes the core side
-  assert property (@(posedge clk) (write_pointer - read_pointer) <= 3'd4);
+  // the serializer never passes the core side; a soft reset clears the two
+  // pointers on different edges, so the check rests while it is high
+  assert property (@(posedge clk) disable iff (!rst_n || dp_rst) (write_pointer - read_pointer) <= 3'd4);
 
 endmodule
