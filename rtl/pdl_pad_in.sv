@@ -8,12 +8,7 @@ module pdl_pad_in (
   // the cell's pad pin is bidirectional and takes the input port through a net
   assign pad_net = pad;
 
-  // supplies are joined by the pad ring, not in RTL
   sg13g2_IOPadIn u_io (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad_net),
     .p2c   (p2c)
   );

@@ -7,19 +7,11 @@ module pdl_pad_out #(
 
   if (DRIVE_MA == 30) begin : gen_30ma
     sg13g2_IOPadOut30mA u_io (
-      .iovdd (),
-      .iovss (),
-      .vdd   (),
-      .vss   (),
       .pad   (pad),
       .c2p   (c2p)
     );
   end else begin : gen_16ma
     sg13g2_IOPadOut16mA u_io (
-      .iovdd (),
-      .iovss (),
-      .vdd   (),
-      .vss   (),
       .pad   (pad),
       .c2p   (c2p)
     );
