@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+export PYTHONDONTWRITEBYTECODE=1
+config=signoff/pdl_chip.toml
+placed=build/pdl_chip/4_place.def
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step function signoff run "$config" --only lock,design,bench
+step place make place
+step equivalence make lec
+step early signoff run "$config" --early "$placed"
+step floorplan python3 scripts/check_floorplan.py "$placed" --settings flow/settings.tcl --pending signoff/pending
+step floorplan_cases python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
