@@ -26,9 +26,12 @@ the architecture is reviewed in the same way.
        false match.
      - serious
      - The deadline is set by the last lag group. An entry is kept while its
-       lead is at most ``D_KEEP`` (3,748 at 12 lanes, against 4,074 for the
-       first sample).
-     - ``+test=deadline``, RTL assertion on every ring word read
+       lead is at most ``D_KEEP`` (2,566 at 8 lanes, against 4,074 for the
+       first sample), and the held entry is checked every cycle until its
+       search starts.
+     - ``+test=deadline``, where a B pulse 5.0 us after an A pulse that
+       waits behind a channel C search is dropped as late and one placed
+       later is kept, and the RTL assertion on every ring word read
      - open
    * - R2
      - At 8 lanes a pulse could be searched only from 20.7 to 25.6 us after
@@ -36,9 +39,8 @@ the architecture is reviewed in the same way.
        the next dequeue, so the correlator idled and the rate fell to about
        17,500 searches per second against 27,400.
      - moderate
-     - Entries are dropped as soon as they expire, at every ``LANES`` value.
-       The reference model shows that the limit holds at 12 lanes under the
-       peak workload.
+     - Entries are dropped as soon as they expire, at every ``LANES`` value,
+       by a sweep that visits every slot in 16 cycles.
      - reference model workload, ``+test=workload``
      - open
    * - R3
@@ -47,8 +49,9 @@ the architecture is reviewed in the same way.
        overhead 11 lanes misses the limit, and at 12 the overhead must stay
        within 104.7 cycles.
      - moderate
-     - The overhead is itemized against 104.67 cycles at 12 lanes, with a
-       target of 36. The limit is unchanged.
+     - ``LANES`` is 8, where the multiply phase is exactly 32,768 / 8 and the
+       whole 110 cycles are left for the overhead. The overhead is itemized
+       against them, with a target of 34. The limit is unchanged.
      - ``+test=workload`` (search cycles and lanes against the sign-off goal)
      - open
    * - R4
@@ -117,8 +120,8 @@ the architecture is reviewed in the same way.
      - A reflection above threshold was queued and searched as a pulse of its
        own after its discharge had matched, which pushed a channel B discharge
        past its deadline. Under saturation about half the searches went to
-       reflections, some 20,000 pairs per second against 40,000, while the
-       search-rate goal still passed.
+       reflections, some 20,000 pairs per second at 12 lanes against 40,000,
+       while the search-rate goal still passed.
      - serious
      - A match absorbs every queued entry of its channel within 8 samples of
        ``t0 + L`` and counts it as matched. The workload run also reports
@@ -143,8 +146,9 @@ the architecture is reviewed in the same way.
        samples after A, at any load.
      - serious
      - A search starts once the writer lead reaches ``D_START``, derived for
-       each ``LANES`` value with a word of margin (39 at 12 lanes). The
-       deadline is unchanged.
+       each ``LANES`` value with a word of margin (35 at 8 lanes). The
+       deadline is unchanged. At 8 lanes a search outlasts ``D_KEEP``, so the
+       second of two coincident pulses is still dropped as late.
      - ``+test=coincident``
      - open
 

@@ -189,6 +189,10 @@ Scan
      - 1 in shift, 0 in capture
    * - ``core_clk``
      - scan clock, 25 MHz
+   * - ``rst_n``
+     - 1 in shift
+   * - ``spi_cs_n``
+     - 0 in shift, because it resets the SPI frame flops while high
    * - ``adc_a[3:0]``
      - scan inputs of chains 0 to 3
    * - ``adc_c[3:0]``

@@ -6,7 +6,7 @@ The chip is seen through three ADC input buses with their clock, a report port
 that sends one 64-bit record per matched pulse pair, an SPI target with the
 register map and histogram readout, an interrupt, and the clock, reset and test
 pins. Every pin is a pad. The function behind the registers is described in the
-PENNYROYAL-PDL specification, and its figures are given for ``LANES`` = 12.
+PENNYROYAL-PDL specification, and its figures are given for ``LANES`` = 8.
 
 
 Pins
@@ -105,7 +105,7 @@ Pins
      - 1
      - east
      - ``sg13g2_IOPadOut16mA``
-     - asynchronous level, active high
+     - level from a ``core_clk`` flop, active high
    * - ``scan_en``
      - in
      - 1
@@ -150,7 +150,7 @@ A record is sent in 8 consecutive cycles of ``report_clk`` with
 63:56 in the first cycle, bits 7:0 in the last). Records may follow each other
 with no gap, and ``report_valid`` then stays high. The receiver frames records
 by counting bytes from the cycle in which ``report_valid`` rises.
-``report_data`` has no meaning while ``report_valid`` is low.
+``report_data`` is 0 while ``report_valid`` is low.
 
 ``report_clk`` runs at half the ``core_clk`` frequency whenever ``rst_n`` is
 high. ``report_data`` and ``report_valid`` change after a rising edge of
@@ -217,7 +217,8 @@ next one.
      - ``{rw, addr[14:0]}`` on ``spi_mosi``, ``rw`` = 1 for a read
    * - write data
      - 17 to 48
-     - ``wdata[31:0]`` on ``spi_mosi``
+     - ``wdata[31:0]`` on ``spi_mosi``, bits 31:16 unused because every
+       writable field lies in bits 15:0
    * - read turnaround
      - 17 to 24
      - ``spi_miso`` sampled as 0, ``spi_mosi`` ignored
@@ -227,8 +228,8 @@ next one.
 
 A write takes effect after edge 48. A read is performed by the core between
 edge 16 and edge 24 and returns the register's value in the core cycle in which
-it is performed. The exact cycle is free. An access in a later frame always sees the
-effect of an access in an earlier one.
+it is performed. The exact cycle is free. An access in a later frame always sees
+the effect of an access in an earlier one.
 
 A frame is ended by ``spi_cs_n`` rising, which resets the frame logic.
 
@@ -236,6 +237,10 @@ A frame is ended by ``spi_cs_n`` rising, which resets the frame logic.
 * A read frame cut short after edge 16 still performs its read, which has no
   side effect.
 * A frame of fewer than 16 edges does nothing.
+* A frame whose command ends before the core has answered the access of the
+  previous frame is ignored. Its write writes nothing and its read returns 0.
+  This does not happen when frames follow the timing below.
+* A read whose answer has not reached the SPI side by edge 24 returns 0.
 * A frame during which ``rst_n`` is asserted does nothing up to the rise of
   ``spi_cs_n``, so that its remaining bits cannot start a new frame.
 * Edges beyond 48 in a write and beyond 56 in a read are ignored, and
@@ -280,12 +285,12 @@ DROPPED_LATE, SEARCHES and RECORDS) are also cleared by the soft reset.
    * - 0x001
      - CONFIG
      - RO
-     - 0x0EA4100C
+     - 0x0A061008
      - ``[4:0]`` LANES, ``[12:8]`` queue depth (16), ``[27:16]`` ``D_KEEP``
    * - 0x002
      - CONFIG2
      - RO
-     - 0x00000027
+     - 0x00000023
      - ``[11:0]`` ``D_START``
    * - 0x003
      - CTRL
@@ -332,7 +337,7 @@ DROPPED_LATE, SEARCHES and RECORDS) are also cleared by the soft reset.
      - ROUND_TRIP[c]
      - RW
      - 0x00007FF0
-     - ``[15:0]`` ``T_avg`` in 1/16 sample
+     - ``[15:0]`` ``T_avg`` in 1/16 sample, read as the current average
    * - 0x014 + c
      - RECIPROCAL[c]
      - RO
@@ -358,8 +363,8 @@ DROPPED_LATE, SEARCHES and RECORDS) are also cleared by the soft reset.
      - DONE_STAMP
      - RO
      - 0x00000000
-     - ``[31:20]`` SEARCHES[11:0], ``[19:0]`` core cycle counter at the last
-       search completion
+     - ``[31:20]`` SEARCHES[11:0] including the last completed search,
+       ``[19:0]`` core cycle counter at its completion
    * - 0x4000 + 0x400c + 0x200t + bin
      - HIST
      - RO
@@ -367,8 +372,9 @@ DROPPED_LATE, SEARCHES and RECORDS) are also cleared by the soft reset.
      - bin of channel ``c``, ``t`` = 0 charge (32 bits), ``t`` = 1 count (16
        bits, zero-extended)
 
-CONFIG and CONFIG2 are given at 12 lanes. Every RW register reads back the
-value written, DEAD_TIME included.
+CONFIG and CONFIG2 are given at 8 lanes, where ``D_KEEP`` is 2,566 and
+``D_START`` is 35. Every RW register reads back the value written, DEAD_TIME
+included, except that ROUND_TRIP follows the calibration updates.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -396,7 +402,8 @@ value written, DEAD_TIME included.
      - bit ``12+c`` starts a clear of the histograms of channel ``c``
 
 A CTRL write that starts a soft reset or a clear also writes CH_ENABLE and
-CAL_MODE, so the host sends their current values with it.
+CAL_MODE, so the host sends their current values with it. A clear written
+together with SOFT_RESET starts when the soft reset ends.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -414,9 +421,11 @@ CAL_MODE, so the host sends their current values with it.
      - soft reset active
 
 The counters are 32 bits and wrap from 0xFFFFFFFF to 0. The core cycle counter
-is a free-running 20-bit counter reset by ``rst_n`` only. The mean search time
-is the difference of two DONE_STAMP cycle fields, modulo 2^20, divided by the
-difference of their search fields, modulo 2^12.
+is a free-running 20-bit counter, and it and DONE_STAMP are reset by ``rst_n``
+only. The mean search time is the difference of two DONE_STAMP cycle fields,
+modulo 2^20, divided by the difference of their search fields, modulo 2^12.
+The cycle field wraps every 9.12 ms, about 255 searches at 8 lanes, so the two
+reads must be less than that apart.
 
 
 Interrupts
@@ -437,13 +446,15 @@ Interrupts
      - a calibration match is committed
    * - 2
      - clear done
-     - a histogram clear finishes its sweep
+     - a histogram clear writes the zero of bin 511
    * - 3
      - saturation
-     - an update leaves a charge bin at 0xFFFFFFFF or a count bin at 0xFFFF
+     - an update leaves a charge bin at 0xFFFFFFFF or a count bin at 0xFFFF,
+       also when the bin was already saturated
 
 A source sets its IRQ_STATUS bit whether or not it is enabled. ``irq`` is high
-while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit. Writing 1 to an
+while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit, and it is
+driven from a flop updated in the same cycle as IRQ_STATUS. Writing 1 to an
 IRQ_STATUS bit clears it, and writing 0 leaves it. A source that fires in the
 same cycle as the write that clears its bit leaves the bit set. IRQ_STATUS is
 not cleared by the soft reset.
@@ -465,9 +476,11 @@ one clear step.
 Writing 1 to HIST_CLEAR[c] starts a clear of both histograms of channel ``c``.
 The sweep writes zero to bins 0 to 511 in order, one bin in each cycle in which
 no update or read is issued, so it takes at least 512 core cycles (4.45 us).
-STATUS shows the clear in progress, and the clear-done interrupt is raised at
-its end. A soft reset aborts a clear, which then raises no interrupt and leaves
-the bins it has not reached unchanged.
+STATUS shows the clear in progress, and the clear-done interrupt is raised
+when the zero of bin 511 is written. A soft reset aborts a clear, which then
+raises no interrupt and leaves the bins it has not reached unchanged. During a
+soft reset the histograms issue no operation, and updates and reads already
+issued complete within four cycles.
 
 
 Outcome counters
@@ -484,6 +497,13 @@ searched), for every channel::
 modulo 2^32. Every outcome is counted, also when several occur in one cycle.
 Pulses in flight at a soft reset are discarded with the counters, so the
 equality holds again from zero.
+
+At 8 lanes an entry is kept for 25.66 us after its ``t0``, less than the
+35.6 us of one search. DROPPED_LATE therefore also counts pulses that would
+have had to wait for a whole search, such as the second of two pulses that
+arrive together, and reflections with a lag below about 1,060 samples, which
+expire before the search of their own pulse absorbs them. The derivation is in
+the PENNYROYAL-PDL specification, section Deadline.
 
 
 Requests that meet
@@ -516,13 +536,15 @@ Requests that meet
    * - HIST_CLEAR write during a soft reset, or with SOFT_RESET in one write
      - The clear starts when the soft reset ends, because the soft reset would
        abort it.
-   * - queue enqueue and a deadline drop, dequeue or absorption in the same
-       cycle
+   * - queue enqueue and a deadline drop, search start or absorption in the
+       same cycle
      - The removal is processed first, and a slot it frees takes the new
        pulse.
    * - descriptors waiting on several channels
-     - One is enqueued per cycle, in the order A, B, C. The others wait.
-   * - dequeue of an entry whose lead exceeds ``D_KEEP``
+     - One is enqueued at a time, every four cycles, in the order A, B, C. The
+       others wait.
+   * - entry held for the next search whose lead passes ``D_KEEP`` before
+       the search starts
      - The entry is dropped as late and not searched.
    * - entry that expires while a match would absorb it
      - The entry is absorbed and counted once, as MATCHED.
@@ -540,10 +562,13 @@ Requests that meet
      - The running division completes and a new one follows.
    * - write of MIN_LAG, MATCH_RATIO or CAL_MODE during a search
      - The order is free. That search may use the old or the new value.
-   * - write of THRESHOLD, DEAD_TIME or CH_ENABLE while a channel runs
+   * - write of THRESHOLD or CH_ENABLE while a channel runs
      - The order is free. The new value applies from some sample after the
        write, so a host that needs the exact sample changes it with the
        channel disabled.
+   * - write of DEAD_TIME during a dead time
+     - The running dead time keeps its length, which was taken at its
+       trigger. The new value applies from the next trigger.
    * - IRQ_STATUS write of 1 and an event of that bit in the same cycle
      - The bit stays set.
    * - write to a read-only register or an undefined address

@@ -16,15 +16,20 @@ the report port. Every detected pulse ends as matched, unmatched or dropped,
 and each outcome has its own counter.
 
 The chip is one flat level, ``pdl_chip``, in IHP SG13G2 with a 70-pad ring. The
-core logic is ``pdl_core``. It runs at 115 MHz and holds about 32,000 cells (an
-estimate until synthesis) and 13 SRAM macros. There are no hardened
-partitions, so the clock tree is built in one view of the whole core.
+core logic is ``pdl_core``. It runs at 115 MHz and holds 13 SRAM macros. There
+are no hardened partitions, so the clock tree is built in one view of the whole
+core.
 
-The size parameter is ``LANES`` in ``pdl_pkg``. It is 12 and may be set from 8
-to 16. Every figure below is given for 12 lanes unless a formula is shown. What
-is seen at the pins and registers is specified in the PENNYROYAL-PDL interface
-specification, and the pinout and hand-off in the PENNYROYAL-PDL integration
-notes.
+The size parameter is ``LANES`` in ``pdl_pkg``, which may be set from 8 to 16.
+It is set to 8. Whole-chip synthesis gave 37,316 standard cells at 8 lanes,
+39,989 at 12 and 42,586 at 16, against 32,000 planned, and 8 is the nearest
+(Run 01: cell count against LANES). The cost is search time. A search takes
+4,096 multiply cycles at 8 lanes, so a saturated correlator is expected to
+complete about 28,000 searches per second. The 40,000 pairs per second of the
+requirement were set for 12 lanes. Every figure below is given for 8 lanes
+unless a formula is shown. What is seen at the pins and registers is specified
+in the PENNYROYAL-PDL interface specification, and the pinout and hand-off in
+the PENNYROYAL-PDL integration notes.
 
 
 Clocks and modes
@@ -117,9 +122,9 @@ Resets
      - synchronous, asserted by a write of 1 to CTRL.SOFT_RESET
      - exactly 16 core cycles (139 ns), fixed by the register file
    * - ``spi_cs_n`` high
-     - SPI bit counter, shift register and frame state, which ``rst_n`` also
-       resets
-     - asynchronous, released at the falling edge of ``spi_cs_n``
+     - SPI bit counter, shift register, frame state and ``spi_miso``
+     - asynchronous, held while ``spi_cs_n`` is high or ``rst_n`` is low,
+       released at the falling edge of ``spi_cs_n``
      - 40 ns high
 
 ``rst_n`` is not synchronized into ``spi_sclk``, because that clock runs only
@@ -134,19 +139,24 @@ must be cleared after power-up before they are read.
 The soft reset clears the core-clock datapath. It reaches the front-end state
 after each FIFO (baseline, detector, template capture and the ring writer's
 sample counters), the pulse queue, the correlator, the peak finder, the
-position unit pipeline, the histogram pipelines, ``event_report`` and the
-counters DETECTED, MATCHED, UNMATCHED, DROPPED_FULL, DROPPED_LATE, SEARCHES and
-RECORDS. It does not reach the register settings, IRQ_STATUS, DONE_STAMP, the
-core cycle counter, the round-trip averages and reciprocals, the memory
-contents, the ADC FIFOs, the ``adc_clk`` domain or the SPI side. A histogram
-clear in progress is aborted. The record FIFO is flushed, and a record being
-serialized is cut off. The deepest pipeline is under 10 cycles, so 16 cycles
-clear it with margin.
+position unit pipeline, the issue logic and clear sweep of the histograms,
+``event_report`` and the counters DETECTED, MATCHED, UNMATCHED, DROPPED_FULL,
+DROPPED_LATE, SEARCHES and RECORDS. It does not reach the register settings,
+IRQ_STATUS, DONE_STAMP, the core cycle counter, the round-trip averages and
+reciprocals, the memory contents, the ADC FIFOs, the ``adc_clk`` domain or the
+SPI side. While it lasts the histograms issue no operation and a clear in
+progress is aborted, and operations already issued complete within four
+cycles. The record FIFO is emptied, and ``report_valid`` falls at the next edge
+of ``report_div_clk``, which cuts off a record being serialized. The deepest
+pipeline is under 10 cycles, so 16 cycles clear it with margin.
 
-A rising ``spi_cs_n`` resets only the frame logic. The bridge's request toggle,
-held address, held write data and acknowledge synchronizer are reset by
-``rst_n`` alone, so that a frame which ends just after its last edge still
-delivers exactly one access with the data sent.
+The SPI frame logic is held in reset while ``spi_cs_n`` is high or ``rst_n`` is
+low, and leaves it at the falling edge of ``spi_cs_n``. A frame in which
+``rst_n`` falls stays dead until ``spi_cs_n`` rises, so that its remaining bits
+cannot start a new frame. The bridge's request toggle, held access and
+acknowledge synchronizer are reset by ``rst_n`` alone, so that a frame which
+ends just after its last edge still delivers exactly one access with the data
+sent.
 
 Crossings with one side in reset
 --------------------------------
@@ -291,13 +301,16 @@ the whole input range, and with the baseline at code 600 a pulse to code 40
 (``d11`` = -560) is clipped to -512 in the ring and the template while its charge
 is exact.
 
-The detector is armed from sample index 64 on, while its channel is enabled
-(CTRL.CH_ENABLE) and outside the dead time. It triggers at sample ``n`` when
-``|d11| >= THRESHOLD``. The peak ``p`` is the first sample of largest ``|d11|``
-among samples ``n`` to ``n+7``, and the time stamp is ``t0 = p - 4``. The
-detector re-arms at ``n + DEAD``, where DEAD is DEAD_TIME with values below 24
-taken as 24. The baseline is frozen for samples ``n`` to ``n + DEAD - 1``, the
-trigger sample included. DETECTED counts at the trigger.
+The detector is armed from sample index 64 on and stays armed when the 25-bit
+count wraps. It triggers at sample ``n`` when its channel is enabled
+(CTRL.CH_ENABLE), ``n`` is outside the dead time and ``|d11| >= THRESHOLD``.
+The peak ``p`` is the first sample of largest ``|d11|`` among samples ``n`` to
+``n+7``, and the time stamp is ``t0 = p - 4``. The dead time DEAD is taken at
+the trigger as the larger of DEAD_TIME and 24, and the detector re-arms at
+``n + DEAD``. The baseline is frozen for samples ``n`` to ``n + DEAD - 1``, the
+trigger sample included, and runs on every other sample. Only the trigger
+depends on CH_ENABLE, so the baseline of a disabled channel keeps tracking its
+input. DETECTED counts at the trigger.
 
 ``template_capture`` forms::
 
@@ -321,9 +334,10 @@ sample ``4w+3`` arrives. Slot ``i`` holds sample ``4w+i`` in bits
 selects the macro by ``a[0]`` and the row by ``a[9:1]``, so consecutive words
 alternate between the two macros.
 
-The writer has priority at the macro port, and a correlator read that collides
-with a write waits one cycle. Read data are valid exactly two cycles after the
-read is granted (the macro read and the wrapper's output register). The writer
+The writer has priority at the port of the macro it writes, and a correlator
+read of that macro waits one cycle, while a read of the other macro is granted
+in the same cycle. Read data are valid exactly two cycles after the read is
+granted (the macro read and the wrapper's output register). The writer
 count ``wr_count`` (16 bits) advances by 4 when a word is written.
 
 Pulse queue
@@ -337,21 +351,28 @@ nor read and keeps the slot address a shift. Each slot also holds, in flops, a
 valid bit, the channel, ``t0[15:0]`` and its enqueue order.
 
 The lead of an entry is ``(wr_count - t0) mod 2^16`` on its own channel.
-Descriptors are enqueued one at a time with priority A, B, C. A pulse that finds
-all 16 slots valid is dropped (DROPPED_FULL). An entry whose lead exceeds
-``D_KEEP`` is dropped (DROPPED_LATE) as soon as it expires, because a sweep
-checks every slot at least once in 16 cycles, and it is checked again at
-dequeue. When the correlator asks for work, the queue gives it the oldest entry
-in enqueue order whose lead has reached ``D_START``. Entries of one channel
-become eligible in order. The derivation of both limits is in `Search timing`_.
+Descriptors are enqueued one at a time with priority A, B, C, each as three row
+writes. A pulse that finds all 16 slots valid is dropped (DROPPED_FULL). A
+sweep reads one slot per cycle, so it visits every slot every 16 cycles. It
+drops an entry whose lead exceeds ``D_KEEP`` (DROPPED_LATE) and marks an entry
+eligible once its lead has reached ``D_START``. Entries of one channel become
+eligible in order. The derivation of both limits is in `Search timing`_.
+
+When the correlator asks for work, the queue takes the oldest eligible entry in
+enqueue order, reads its three rows from the macro and holds it for the
+correlator until the search starts. The lead of the held entry is checked
+again every cycle. It is dropped as late if its lead passes ``D_KEEP`` before
+the start, and withdrawn if a match absorbs it. An enqueue and the reading of a
+held entry share the macro port and do not overlap.
 
 When a search of channel ``c`` matches at lag ``L``, every queued entry of
 channel ``c`` with ``|t0' - (t0 + L)| <= 8`` (mod 2^16) is removed and counted as
 MATCHED, without a record or a histogram update. This absorbs the reflection,
 which crosses the threshold on its own and would otherwise be searched as a
 pulse. Without it about half the searches under saturation go to reflections,
-which leaves some 20,000 pairs per second against the 40,000 required, while the
-search rate still meets its limit.
+which halves the matched pairs per second while the search rate still meets
+its limit. At 8 lanes a reflection with a short lag can expire before the
+match, as described in `Deadline`_.
 
 Correlator and peak finder
 --------------------------
@@ -361,22 +382,34 @@ The correlation over the whole look-ahead is::
    corr(L) = sum over k = 0 .. 15 of template[k] * s10[t0 + L + k]
              L = 0 .. 2047, signed 22 bits
 
-The lags are computed in ``G = ceil(2048 / LANES)`` groups (171 at 12 lanes).
+The lags are computed in ``G = ceil(2048 / LANES)`` groups (256 at 8 lanes).
 Group ``g`` computes lags ``g*LANES`` to ``g*LANES + LANES - 1`` in 16 cycles,
 with template coefficient ``k`` broadcast to every lane in cycle ``k``. Lags of
 2,048 and above in the last group are ignored. A shift register feeds lane
 ``j`` the sample ``s10[t0 + g*LANES + j + k]`` in cycle ``k``, which takes a
-window of ``N_WIN = LANES + 15`` samples (27) per group and ``LANES`` new samples
+window of ``N_WIN = LANES + 15`` samples (23) per group and ``LANES`` new samples
 from one group to the next. The feeder reads ring words two words (8 samples,
 ``FEED_LEAD``) ahead of the window. An RTL assertion checks that every ring word
 read has been written and has not yet been overwritten.
 
-The peak finder keeps the largest ``corr(L)`` over ``MIN_LAG <= L <= 2047`` as
-``best`` (the smallest lag wins a tie) and ``ref = corr(0)``. The search matches
-when ``ref > 0`` and ``best * 64 >= ref * MATCH_RATIO``, both sides compared as
-signed 30-bit products, so a negative ``best`` never matches. A match goes to
-the position unit. Otherwise UNMATCHED is counted. SEARCHES counts every
-completed search and DONE_STAMP latches it with the core cycle counter.
+The correlator asks the queue for the next entry during the last two groups of
+a search and fills its window during the last group, so the next search
+normally starts in the cycle after the last multiply. The exception is an
+entry of the same channel whose ``t0`` lies within the lags of the running
+search, because it may be that search's reflection. The correlator then waits
+for the decision, which comes about 9 cycles after the last multiply, and
+starts the entry only if the match has not absorbed it.
+
+The peak finder takes the lanes of each group one per cycle and keeps the
+largest ``corr(L)`` over ``MIN_LAG <= L <= 2047`` as ``best`` (the smallest lag
+wins a tie) and ``ref = corr(0)``. The search matches when ``ref > 0`` and
+``best * 64 >= ref * MATCH_RATIO``, both sides compared as signed 30-bit
+products, so a negative ``best`` never matches. Every decision increments
+SEARCHES, and DONE_STAMP latches the new count with the core cycle counter. An
+unmatched search is counted in UNMATCHED. A matched search goes to
+the position unit and sends the queue an absorption request for its channel
+at ``t0 + L``. The queue then gives one MATCHED count for the search and one
+for each entry it absorbs.
 
 Position unit
 -------------
@@ -390,9 +423,10 @@ the cable length, with bin 0 at the monitored end.
 Each channel keeps ``T_avg``, 16 bits unsigned in 1/16 of a sample, reset to
 0x7FF0 (2,047 samples) and writable as ROUND_TRIP. A sequential restoring
 divider recomputes the 19-bit reciprocal ``R = floor(2^27 / max(T_avg, 512))``
-whenever ``T_avg`` changes. It takes at most 40 cycles, and a change during a
-division is divided again once that one is done. The reset value of ``R`` is
-4,098. For a normal match::
+whenever ``T_avg`` changes. The new ``R`` is ready within 45 cycles of the
+change. A change during a division does not restart it, and the divider runs
+again once that division is done. The reset value of ``R`` is 4,098. For a
+normal match::
 
    bin = 0                                          if (L << 4) >= T_avg
    bin = min(511, ((T_avg - (L << 4)) * R) >> 18)   otherwise
@@ -406,7 +440,9 @@ trip::
    T_avg = T_avg + (e >>> 3)       rounds toward minus infinity
 
 A calibration match sends a record with the calibration flag and bin 0, updates
-no histogram, and raises the calibration interrupt.
+no histogram, and raises the calibration interrupt. A ROUND_TRIP write wins
+over a calibration update that is pending for the same channel, and that
+update is dropped.
 
 Histograms
 ----------
@@ -418,42 +454,55 @@ step. An update adds the charge magnitude (16 bits unsigned) to the charge bin,
 saturating at 0xFFFFFFFF, and 1 to the count bin, saturating at 0xFFFF.
 
 An update reads the bin on port A and registers the macro output directly. In
-the next stage it compares its bin against the updates still in flight (9-bit
-compares), selects the newest value, adds with saturation and writes port B.
-Updates can follow each other to the same bin in every cycle, so the compare,
-the forward select and the 32-bit add must fit in one core cycle. The order in
-which updates, reads and clears see each other is given in the interface
-specification, section Requests that meet.
+that stage its bin is compared with the three older operations still in flight
+(9-bit compares), and a one-hot select of the newest match is registered. The
+next stage forwards the selected value, adds with saturation (a carry select
+on the upper half of the charge) and registers the result, and the stage
+after writes port B. Updates can follow each other to the same bin in every
+cycle, so the forward select and the 32-bit saturating add must fit in one core
+cycle. Every update whose result is 0xFFFFFFFF or 0xFFFF raises the
+saturation interrupt, including further updates of a saturated bin.
+
+A clear writes zero to bins 0 to 511 in cycles with no update or read, and ends
+when the zero of bin 511 is written. A clear started while one runs restarts
+at bin 0. The order in which updates, reads and clears see each other is given
+in the interface specification, section Requests that meet.
 
 Event report
 ------------
 
 A matched search, calibration included, commits one record into a four-entry
-FIFO in the core domain, and RECORDS counts it. If the FIFO is full the
-correlator waits before it commits, which cannot happen at the rated load
-because a record takes 139 ns to send and a search about 24 us. The serializer
-runs on ``report_div_clk`` and sends a record as eight bytes. The record format
-and framing are in the interface specification.
+FIFO in the core domain, and RECORDS counts it. If the FIFO is full, the
+position unit holds the result and the correlator starts no further search
+until it is taken. This cannot happen at the rated load, because a record takes
+139 ns to send and a search about 36 us. The serializer runs on
+``report_div_clk`` and sends a record as eight bytes, and ``report_data`` is 0
+between records. The record format and framing are in the interface
+specification.
 
 SPI target and bridge
 ---------------------
 
 ``spi_target`` shifts the frame on ``spi_sclk``. After the command of a read, or
 the data of a write, the SPI side of ``spi_bridge`` holds {rw, address, write
-data} and toggles its request. The core side synchronizes the toggle through two
-flops, performs the access, holds the read data and toggles the acknowledge. The
-SPI side loads the read data at the 24th edge of the frame, 320 ns after the
-command ends at 25 MHz. The slowest access is a histogram read that arrives as a
-soft reset begins. It takes three cycles to synchronize, 16 cycles of soft
-reset and the histogram read path, which is budgeted at 8 cycles, so 27 cycles
-(235 ns) in all.
+data} and toggles its request. The write data are 16 bits inside the chip,
+because every writable field lies in bits 15:0, while the frame still carries
+32. The core side synchronizes the toggle through two flops, performs the
+access, holds the read data and toggles the acknowledge, which is synchronized
+back on ``spi_sclk``. A command that arrives before the previous access has
+been acknowledged is ignored. The SPI side loads the read data at the 24th edge
+of the frame, 320 ns after the command ends at 25 MHz, and only if the
+acknowledge has come back. Otherwise the read returns 0. The slowest access is
+a histogram read that arrives as a soft reset begins. It takes three cycles to
+synchronize, 16 cycles of soft reset and the histogram read path, which is
+budgeted at 8 cycles, so 27 cycles (235 ns) in all.
 
 
 Search timing
 =============
 
 The ring is written at ``100 / 115 = 20 / 23`` samples per core cycle. A search
-reads ``LANES`` new samples per 16 cycles, 0.75 per cycle at 12 lanes, which is
+reads ``LANES`` new samples per 16 cycles, 0.5 per cycle at 8 lanes, which is
 slower than the writer. Once a search has started the reader therefore never
 overtakes the writer, and the last lag group, not the first sample, sets the
 deadline.
@@ -469,12 +518,13 @@ With one word (4 samples) of margin::
 
    D_START = max over g of (g*LANES + N_WIN + FEED_LEAD - floor(16g * 20/23)) + 4
 
-At 12 lanes the maximum is at ``g = 0``, where the term is
-``N_WIN + FEED_LEAD = 27 + 8``, so ``D_START`` is 39 samples (0.39 us after
+At 8 lanes the maximum is at ``g = 0``, where the term is
+``N_WIN + FEED_LEAD = 23 + 8``, so ``D_START`` is 35 samples (0.35 us after
 ``t0``). From 14 lanes up the search reads faster than the writer and the
-maximum moves to the last group. A search therefore starts almost as
-soon as the template is captured, and an idle correlator does not let a second
-pulse age toward its deadline.
+maximum moves to the last group. An entry becomes eligible when the sweep next
+visits it, which can add up to about 19 cycles, and the queue read and window
+fill follow. A search on an idle correlator therefore starts some 60 samples
+after ``t0``.
 
 Deadline
 --------
@@ -491,38 +541,58 @@ two words ahead::
    :header-rows: 1
    :widths: 32 12 20 18 18
 
-   * - Limit at 12 lanes
+   * - Limit at 8 lanes
      - Group
      - First sample past ``t0``
      - Writer advance
      - Lead
    * - last lag group (``D_KEEP``)
-     - 170
+     - 255
      - 2,040
-     - 2,380
-     - 3,748
+     - 3,562
+     - 2,566
    * - first sample
      - 0
      - 0
      - 14
      - 4,074
 
-Sample ``t0 + g*LANES`` is already needed in group ``g - 1``, so the bound
-leaves close to two groups (32 cycles) for the queue read and window fill
-between the dequeue and the multiply phase. An entry is kept while its lead is
-at most 3,748 samples, so it expires 37.48 us after ``t0``. A rule set on the
-first sample alone would keep leads from 3,749 to 4,074 whose later groups read
-samples already overwritten.
+An entry is kept while its lead is at most 2,566 samples, so it expires
+25.66 us after ``t0``. A rule set on the first sample alone would keep leads
+from 2,567 to 4,074 whose later groups read samples already overwritten. The
+sweep checks the lead of a queued entry every 16 cycles, and the lead of the
+held entry is checked every cycle until its search starts. That check runs on
+a registered count, so the lead at the first multiply is at most
+``D_KEEP + 4``. The derivation takes the first sample of each group as read at
+the end of the group, while the feeder has it in the window before the group
+begins, so the excess stays within the margin.
+
+At 8 lanes a search (4,096 cycles, 35.6 us) outlasts ``D_KEEP``. An entry that
+has to wait for a whole search is therefore dropped as late, and a pulse is
+searched only if its search can start within 25.66 us of its ``t0``. A pulse
+that arrives while a search runs can be the next one searched only if its
+``t0`` comes at least 3,562 - 2,566 = 996 samples (about 10 us) after that
+search started. Of two pulses on two channels at one sample, with the
+correlator idle, one is searched and the other is dropped as late.
+
+A reflection expires in the same way before the search of its own pulse
+decides, if its lag is short. The decision comes some 3,630 samples after
+``t0`` (a start lead of about 60 samples and 4,105 cycles of search and
+compare), and a reflection at lag ``L`` expires once the writer passes
+``t0 + L + 2,566``. A
+reflection with a lag below about 1,060 samples (10.6 us) is therefore counted
+in DROPPED_LATE and raises the drop interrupt instead of being absorbed. It is
+not searched either way, and the match of its pulse is not affected.
 
 Search overhead
 ---------------
 
-The multiply phase is ``16 * G`` cycles, 2,736 at 12 lanes, against
-32,768 / 12 = 2,730.67, so the rounding to whole groups costs 5.33 cycles. The
-limit of 32,768 / ``LANES`` + 110 cycles per search (2,840.67 cycles, 24.70 us)
-leaves at most 104.67 cycles for the fixed overhead. The items below are design
-targets. The measured overhead is the workload run's search cycles less
-32,768 / ``LANES``.
+The multiply phase is ``16 * G`` cycles, 4,096 at 8 lanes, which is exactly
+32,768 / 8 because 8 divides 2,048. The limit of 32,768 / ``LANES`` + 110
+cycles per search (4,206 cycles, 36.57 us) therefore leaves the whole 110
+cycles for the fixed overhead. The items below are design targets, counted on
+the path from one search to the next when nothing overlaps. The measured
+overhead is the workload run's search cycles less 32,768 / ``LANES``.
 
 .. list-table::
    :header-rows: 1
@@ -531,34 +601,62 @@ targets. The measured overhead is the workload run's search cycles less
    * - Item
      - Target
      - Work
-   * - queue read
-     - 6
-     - choose the entry and read its three queue rows through the two-cycle
-       macro read
-   * - window fill
-     - 12
-     - read about nine ring words for the first window and ``FEED_LEAD``
-       through the two-cycle read, with the writer's priority
    * - multiply drain
-     - 4
-     - product, accumulate and lane output registers after the last
-       coefficient
+     - 1
+     - lane sums registered after the last coefficient
    * - peak compare
      - 8
-     - compare the last group's lanes with ``best`` and form the two match
-       products
-   * - result
-     - 6
-     - bin product in the position unit, record commit, counters and
-       absorption
+     - compare the last group's lanes with ``best``, one lane per cycle
+   * - decision
+     - 3
+     - match test, SEARCHES, DONE_STAMP and the absorption request, and the
+       queue's removal of absorbed entries
+   * - queue read
+     - 10
+     - choose the entry, check its lead and read its three queue rows
+       through the two-cycle macro read
+   * - window fill
+     - 12
+     - read the six or seven ring words of the first window through the
+       two-cycle read
    * - total
-     - 36
-     - limit 104.67
+     - 34
+     - limit 110
 
-The queue read and window fill of the next search may overlap the drain and
-compare of the current one, which only lowers the total. At the target a search
-takes 2,772 cycles (24.10 us) and the three channels together get about 41,490
-searches per second. At the limit they get 40,480.
+A write at the ring macro being read, or an enqueue at the queue macro, can
+delay the queue read or window fill by a few cycles. In normal operation the
+queue read and window fill of the next search overlap the last two groups of
+the current one, and its drain, compare and decision overlap the first group
+of the next, so a saturated correlator is expected to take about 4,098 cycles
+per search. When the next entry may be a reflection of the running search, the
+correlator waits for the decision and starts about 12 cycles after the last
+multiply. Only when that entry is absorbed do a new queue read and window fill
+follow, which costs the full 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cycles per search
+     - Cycles
+     - Time (us)
+     - Searches per second
+   * - expected, overlapped
+     - 4,098
+     - 35.63
+     - about 28,000
+   * - at the targets, nothing overlapped
+     - 4,130
+     - 35.91
+     - 27,845
+   * - limit
+     - 4,206
+     - 36.57
+     - 27,342
+
+The search rate is shared by the three channels. The 40,000 pairs per second of
+the requirement correspond to the limit at 12 lanes (2,840.67 cycles) and are
+not reached at 8 lanes.
 
 
 Memories
@@ -630,15 +728,16 @@ the macros fill 52% of it::
 
    W = sqrt((A_cells + A_macros) / 0.52 / (8/9))
 
-With about 0.6 mm2 of cells and 1.668 mm2 of macros the L is 4.36 mm2, ``W`` is
-about 2,215 um and the notch about 738 um square. The die is then
-2,215 + 2 x 336 = 2,887 um, about 2,900 um (8.3 mm2). The outline is fixed at
-RTL freeze from the standard-cell area of that synthesis, and these figures
-rest on the estimate until then. A die of 2,700 um would leave 242.5 um per side
-and has no room for the bond pads and seal ring.
+With the 0.628 mm2 of cells of the first synthesis at 8 lanes (Run 01: cell
+count against LANES) and 1.668 mm2 of macros the L is 4.42 mm2, ``W`` is about
+2,229 um and the notch about 743 um square. The die is then
+2,229 + 2 x 336 = 2,901 um, about 2,900 um (8.4 mm2). The outline is fixed at
+RTL freeze from the standard-cell area of that synthesis. A die of 2,700 um
+would leave about 235 um per side and has no room for the bond pads and seal
+ring.
 
-Pads are 80 um wide and the corners 180 um. At a 2,887 um die each side has
-about 2,315 um between the corners, which holds the 26 pads of the south side
+Pads are 80 um wide and the corners 180 um. At a 2,901 um die each side has
+about 2,329 um between the corners, which holds the 26 pads of the south side
 (2,080 um). The north pads stay west of the notch and the east pads below it,
 and each of those stretches is about 1,500 um long for 12 and 15 pads. The ring
 positions beside the notch, on the north side east of it and on the east side
@@ -716,8 +815,9 @@ estimated at 2.3 to 3.0 ns in review, and the routed figure comes from the
 clock-tree run.
 
 Clock gates (``sg13g2_slgcp_1``) gate the correlator lanes and window (enabled
-while searching), each histogram pipeline, the position unit divider and the
-report serializer. Their test enable is ``scan_en``.
+while searching), the descriptor registers of each template capture, each
+histogram pipeline, the position unit divider and the report serializer. Their
+test enable is ``scan_en``.
 
 ``adc_clk`` enters at the west pad and reaches the capture registers and FIFO
 write sides of all three channels, on the west, north and south edges. The ADC
@@ -735,14 +835,16 @@ Peak workload
 =============
 
 The peak workload has all three channels enabled, with every pulse a discharge
-followed by its far-end reflection. Each channel gets a pulse about every 25 us,
-which keeps the queue from emptying, so the correlator is saturated. Every
-matched pair updates its histogram, and the SPI host reads counters and
-histogram bins throughout. The testbench's workload run (``+test=workload``)
-supplies this load and its activity for power. It reports the mean cycles
-between search completions while saturated (``FIGURE search_cycles``, from
-DONE_STAMP), ``LANES`` (``FIGURE lanes``, from CONFIG) and the matched pairs per
-second.
+followed by its far-end reflection at a lag between 300 and 1,900 samples.
+Each channel gets a discharge about every 99 us at 8 lanes, a third of that
+apart from channel to channel, so the three channels together offer about 1.09
+discharges per search and the correlator is saturated. Every matched pair
+updates its histogram, and the SPI host reads counters and histogram bins
+throughout. The testbench's workload run (``+test=workload``) supplies this
+load and its activity for power. It reports the mean cycles between search
+completions while saturated (``FIGURE search_cycles``, from DONE_STAMP),
+``LANES`` (``FIGURE lanes``, from CONFIG) and the matched pairs per second
+(``FIGURE pairs_per_second``).
 
 
 Budgets
@@ -779,7 +881,7 @@ Budgets
      - 32,000 planned, 64,000 ceiling
      - sign-off size
    * - throughput
-     - 32,768 / ``LANES`` + 110 cycles per search at most
+     - 32,768 / ``LANES`` + 110 cycles per search at most, 4,206 at 8 lanes
      - sign-off goal on the workload run's figures
 
 Static drop and current density scale with the load, so each limit at 1.25
@@ -840,7 +942,9 @@ flop and the test enable of every clock gate through a buffer tree.
 While ``test_mode`` is 1 the test clock muxes put every domain on ``core_clk``,
 the synchronized resets are replaced by ``rst_n``, and ``report_data`` carries
 the scan outputs. Shift runs at 25 MHz with budgets of 0 and 20 ns at the scan
-pins.
+pins. During shift ``rst_n`` must be high and ``spi_cs_n`` low, because the
+SPI frame flops are reset asynchronously while ``spi_cs_n`` is high or
+``rst_n`` is low.
 
 In capture (``test_mode`` 1, ``scan_en`` 0) every domain is on ``core_clk``,
 and the paths that ``func`` treats as asynchronous, from the ADC FIFO storage
@@ -866,10 +970,13 @@ invariant in the interface specification. Its runs are selected by plusarg.
    * - Run
      - Checks
    * - ``+test=smoke``
-     - pulses on each channel, records, counters and histogram bins
+     - pulses on each channel, records, counters and histogram bins, reset
+       values, undefined addresses and field widths
    * - ``+test=deadline``
-     - an entry whose lead passes ``D_KEEP`` before its search is dropped as
-       late
+     - with a channel C search running, an A pulse that waits less than
+       ``D_KEEP`` is searched and a B pulse 5.0 us after it is dropped as
+       late, a B pulse placed later is kept, and a burst of twenty pulses
+       fills the queue and leaves entries that expire together
    * - ``+test=workload``
      - the peak workload, search cycles against the limit, matched pairs per
        second
@@ -880,10 +987,13 @@ invariant in the interface specification. Its runs are selected by plusarg.
      - a write in the first frame after ``rst_n``, ``rst_n`` in mid-frame,
        ``spi_cs_n`` rising half a period after the last edge of a write
    * - ``+test=reflection``
-     - the reflection is absorbed and counted, not searched
+     - reflections at lags of 400 to 1,700 samples, none searched, the one at
+       1,700 absorbed as MATCHED and the shorter ones dropped as late before
+       their pulse's search decides
    * - ``+test=coincident``
-     - pulses on two channels at one sample with the correlator idle are both
-       searched
+     - with the correlator idle, pulses on A and B at one sample and on A and
+       C 7.0 us apart, where A is searched and the other pulse, which would
+       wait for a whole search, is dropped as late
    * - ``+test=resets``
      - each reset alone in mid-traffic at its minimum length, together, and an
        access in the first cycle after each
@@ -891,3 +1001,6 @@ invariant in the interface specification. Its runs are selected by plusarg.
      - back-to-back updates to one bin, a clear during updates, readout order
    * - ``+test=calibration``
      - calibration average, reciprocal and bin mapping
+   * - ``+test=registers``
+     - THRESHOLD, CH_ENABLE, DEAD_TIME at and above its floor of 24, MIN_LAG
+       and MATCH_RATIO written between pulses
