@@ -3,7 +3,9 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-TECH_LEF = KIT / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef"
+PLATFORM_LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef"
+# the flow and sign-off read the platform's technology LEF
+TECH_LEF = PLATFORM_LEF_DIR / "sg13g2_tech.lef"
 CELL_LEF = KIT / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"
 IO_LEF = KIT / "sg13g2_io" / "lef" / "sg13g2_io.lef"
 SRAM_LEF_DIR = KIT / "sg13g2_sram" / "lef"
@@ -17,7 +19,7 @@ def kit_lefs():
     """The LEFs that make passes down (TECH_LEF, CELL_LEFS), else the kit's and the platform's bond pad."""
     if os.environ.get("TECH_LEF"):
         return [Path(os.environ["TECH_LEF"]), *(Path(name) for name in os.environ.get("CELL_LEFS", "").split())]
-    bond_pad = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef" / "bondpad_70x70.lef"
+    bond_pad = PLATFORM_LEF_DIR / "bondpad_70x70.lef"
     return [TECH_LEF, CELL_LEF, IO_LEF, *sorted(SRAM_LEF_DIR.glob("*.lef")), *([bond_pad] if bond_pad.is_file() else [])]
 
 

@@ -1,0 +1,42 @@
+source flow/settings.tcl
+
+read_libraries
+read_db $results/2_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+  -core_offsets $ring_core_offset -connect_to_pads
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -offset $strap_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
+  -offset $strap_offset -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# macro grid
+# the SRAM supplies are upright Metal4 pins, which Metal5 stripes cross and lift to the TopMetal1 straps
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_*} -halo $macro_halo -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
+  -offset $macro_strap_offset
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+source flow/pdn_notch.tcl
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $results/3_pdn.odb
+write_def $results/3_pdn.def

@@ -1,0 +1,98 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc core_net_of_port {port} {
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match PAD* [[$inst getMaster] getType]]} {
+      return [[$inst findITerm p2c] getNet]
+    }
+  }
+  error "port $port reaches no pad"
+}
+
+proc first_stage {inst} {
+  foreach pattern $::synchronizer_first_stage {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# scan flops in a serpentine over horizontal strips, so that neighbours in a chain lie close
+set scan_masters [dict values $scan_twins]
+set strip_count [expr {4 * $scan_chains}]
+set strip_height [expr {double([$die dy]) / $strip_count}]
+set keyed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set strip [expr {int(($y - [$die yMin]) / $strip_height)}]
+  set along [expr {$strip % 2 ? -$x : $x}]
+  lappend keyed [list $strip $along $inst]
+}
+set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+# eight runs of equal length, the lower four fed from the south pads and the upper four from the west
+set total [llength $flops]
+set taps [lsort [lmap inst [$block getInsts] {
+  expr {[string match $scan_tap_pattern [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+if {[llength $taps] != $scan_chains} {
+  error "found [llength $taps] scan taps for $scan_chains chains"
+}
+set chain_order {4 5 6 7 0 1 2 3}
+set report [open $reports/4_scan_chains.rpt w]
+for {set segment 0} {$segment < $scan_chains} {incr segment} {
+  set first [expr {$segment * $total / $scan_chains}]
+  set last [expr {($segment + 1) * $total / $scan_chains - 1}]
+  set chain [lrange $flops $first $last]
+  set index [lindex $chain_order $segment]
+  set scan_in [core_net_of_port [lindex $scan_in_ports $index]]
+
+  # the chain starts at the end nearer its scan-in pad
+  lassign [[lindex $chain 0] getLocation] x0 y0
+  lassign [[lindex $chain end] getLocation] x1 y1
+  set pad [lindex [[[$block findBTerm [lindex $scan_in_ports $index]] getNet] getITerms] 0]
+  lassign [[$pad getInst] getLocation] px py
+  if {hypot($x1 - $px, $y1 - $py) < hypot($x0 - $px, $y0 - $py)} {
+    set chain [lreverse $chain]
+  }
+
+  # a synchronizer's first stage must not end a chain
+  set end [expr {[llength $chain] - 1}]
+  while {$end > 0 && [first_stage [lindex $chain $end]]} {
+    incr end -1
+  }
+  set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+
+  set previous $scan_in
+  foreach inst $chain {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $previous
+    set previous [output_net $inst]
+  }
+  set tap_inst [$block findInst [lindex $taps $index]]
+  $tap_inst setDoNotTouch 0
+  set tap [$tap_inst findITerm A]
+  $tap disconnect
+  $tap connect $previous
+  $tap_inst setDoNotTouch 1
+  puts $report "chain $index length [llength $chain] in [lindex $scan_in_ports $index] first [[lindex $chain 0] getName] last [[lindex $chain end] getName] out [lindex $taps $index]"
+}
+close $report

@@ -1,0 +1,154 @@
+set design $::env(DESIGN)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+set_thread_count $::env(THREADS)
+
+# libraries
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# the notch is the hard blockage in the core's northeast corner
+proc notch_box {block} {
+  set core [$block getCoreArea]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  error "the core has no notch"
+}
+
+set dont_use_cells {
+  sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+
+# floorplan
+set target_utilization 0.52
+set seal_ring_width 36.0
+set seal_clearance 10.0
+set bond_pad_size 70.0
+set pad_row_depth 180.0
+set core_margin 40.0
+set placement_grid 3.36
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# the notch spans this share of the core's width and height
+set notch_share [expr {1.0 / 3.0}]
+set notch_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+set track_pitches {
+  Metal1 {0.48 0.42}
+  Metal2 {0.48 0.42}
+  Metal3 {0.48 0.42}
+  Metal4 {0.48 0.42}
+  Metal5 {0.48 0.42}
+  TopMetal1 {2.28 2.28}
+  TopMetal2 {4.0 4.0}
+}
+
+# macros
+set macro_halo 40.0
+set ring_channel 100.0
+set histogram_channel 80.0
+set macro_gap 80.0
+
+# instance patterns of each pair, lower macro first
+set ring_pairs {
+  c {*front_end_c.*macro?0?* *front_end_c.*macro?1?*}
+  a {*front_end_a.*macro?0?* *front_end_a.*macro?1?*}
+  b {*front_end_b.*macro?0?* *front_end_b.*macro?1?*}
+}
+set histogram_pairs {
+  a {*histogram_a.u_charge.* *histogram_a.u_count.*}
+  b {*histogram_b.u_charge.* *histogram_b.u_count.*}
+  c {*histogram_c.u_charge.* *histogram_c.u_count.*}
+}
+# two pairs stand in the south row, the third in the east arm
+set south_row_pairs {a c}
+set east_arm_pair b
+set queue_macro RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# pads, listed along each side from its lower or left end
+set pad_gap 10.0
+set pad_width 80.0
+set pad_pitch 90.0
+set pad_groups {
+  west {
+    low {VDD VSS IOVSS IOVDD}
+    ring_a {adc_a[0] adc_a[1] adc_a[2] adc_a[3] adc_a[4] adc_clk adc_a[5] adc_a[6] adc_a[7] adc_a[8] adc_a[9]}
+    high {VSS VDD}
+  }
+  north {
+    supply {IOVDD IOVSS}
+    ring_b {adc_b[0] adc_b[1] adc_b[2] adc_b[3] adc_b[4] adc_b[5] adc_b[6] adc_b[7] adc_b[8] adc_b[9]}
+  }
+  south {
+    gap_west {adc_c[0] adc_c[1] adc_c[2] adc_c[3] adc_c[4] adc_c[5] adc_c[6] adc_c[7] adc_c[8] adc_c[9]}
+    supply_west {VDD VSS}
+    gap_middle {report_clk report_valid report_data[0] report_data[1] report_data[2] report_data[3] report_data[4] report_data[5] report_data[6] report_data[7]}
+    supply_east {IOVDD IOVSS VSS VDD}
+  }
+  east {
+    low {VDD VSS}
+    control {rst_n test_mode scan_en core_clk spi_sclk spi_cs_n spi_mosi spi_miso irq}
+    supply {IOVSS IOVDD VSS VDD}
+  }
+}
+set pad_masters {
+  VDD sg13g2_IOPadVdd
+  VSS sg13g2_IOPadVss
+  IOVDD sg13g2_IOPadIOVdd
+  IOVSS sg13g2_IOPadIOVss
+}
+set io_fillers {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+# scan
+set scan_chains 8
+set scan_in_ports {adc_a[0] adc_a[1] adc_a[2] adc_a[3] adc_c[0] adc_c[1] adc_c[2] adc_c[3]}
+set scan_tap_pattern *u_scan_tap*
+set scan_enable_port scan_en
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+set synchronizer_first_stage {*_sync.stage1*}
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# power grid
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_core_offset 6.0
+set strap_width 4.0
+set strap_pitch 75.6
+set strap_offset 20.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+
+# placement
+set routing_layers Metal2-Metal5
+set place_density 0.60
+set setup_margin 0.05
