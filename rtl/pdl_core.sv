@@ -287,6 +287,7 @@ module pdl_core
     .deq_charge     (deq_charge),
     .deq_template   (deq_template),
     .deq_commit     (deq_commit),
+    .search_done    (search_done),
     .absorb_valid   (absorb_valid),
     .absorb_channel (absorb_channel),
     .absorb_t_ref   (absorb_t_ref),

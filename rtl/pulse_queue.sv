@@ -20,6 +20,7 @@ module pulse_queue
   output logic [127:0]                deq_template,
   input  logic                        deq_commit,
 
+  input  logic                        search_done,
   input  logic                        absorb_valid,
   input  logic [1:0]                  absorb_channel,
   input  logic [15:0]                 absorb_t_ref,
@@ -92,9 +93,22 @@ module pulse_queue
   logic                    sweep_valid;
   logic                    sweep_stamp;
   logic [15:0]             sweep_lead;
+  logic [1:0]              sweep_channel;
   logic                    sweep_live;
+  logic                    sweep_late;
   logic                    sweep_drop;
   logic                    sweep_ready;
+
+  // searches started and not yet decided, oldest first
+  logic [1:0]              running;
+  logic [1:0]              running_channel [2];
+  logic [15:0]             running_t0 [2];
+  logic                    decided;
+  logic                    push_index;
+  logic                    sweep_protected;
+  logic                    deq_protected;
+  logic                    sweep_protect_next;
+  logic                    deq_protect_next;
 
   // absorption
   logic [SLOTS-1:0]        hits;
@@ -120,6 +134,14 @@ module pulse_queue
   logic [5:0]              port_addr;
   logic [63:0]             port_wdata;
   logic [63:0]             port_rdata;
+
+  // entry that the search could absorb at some lag
+  function automatic logic in_reach(input logic [1:0] entry_channel, input logic [15:0] entry_t0,
+                                    input logic [1:0] search_channel, input logic [15:0] search_t0);
+    logic [15:0] distance;
+    distance = entry_t0 - search_t0;
+    return (entry_channel == search_channel) && ((distance <= 16'(MAX_LAG + 8)) || (distance >= 16'hFFF8));
+  endfunction
 
   // descriptor choice, channel A first
   always_comb begin
@@ -191,15 +213,28 @@ module pulse_queue
   assign sweep_live = sweep_valid && valid[sweep_seen] && (stamp[sweep_seen] == sweep_stamp)
                       && !((deq_state != DEQ_IDLE) && (selected == sweep_seen))
                       && !(absorb_pending && absorb_hits[sweep_seen]);
-  assign sweep_drop = sweep_live && !sweep_lead[15] && (sweep_lead > 16'(D_KEEP));
-  assign sweep_ready = sweep_live && !sweep_drop && !sweep_lead[15] && (sweep_lead >= 16'(D_START));
+  assign sweep_late = sweep_live && !sweep_lead[15] && (sweep_lead > 16'(D_KEEP));
+  assign sweep_drop = sweep_late && !sweep_protected;
+  assign sweep_ready = sweep_live && !sweep_late && !sweep_lead[15] && (sweep_lead >= 16'(D_START));
 
   assign cancel = absorb_pending && absorb_hits[selected] && (deq_state != DEQ_IDLE);
   // the held entry keeps its deadline until the correlator starts it
   assign late = !deq_lead[15] && (deq_lead > 16'(D_KEEP));
-  assign late_drop = late && (deq_state inside {DEQ_CHECK, DEQ_READ, DEQ_WAIT, DEQ_HELD}) && !sweep_drop && !cancel
-                     && !((deq_state == DEQ_HELD) && deq_commit);
+  assign late_drop = late && !deq_protected && (deq_state inside {DEQ_CHECK, DEQ_READ, DEQ_WAIT, DEQ_HELD})
+                     && !sweep_drop && !cancel && !((deq_state == DEQ_HELD) && deq_commit);
   assign read_start = (deq_state == DEQ_READ) && !cancel && !late_drop && (enq_phase == 3'd0) && !enq_pick && (read_phase == 2'd0);
+
+  // a late entry within reach of an undecided search is kept until that search
+  // decides, because the match may still absorb it. The flags are registered, so
+  // they are formed against the searches that will be undecided in the next cycle.
+  assign decided = search_done && running[0];
+  assign push_index = decided ? running[1] : running[0];
+
+  assign sweep_protect_next = (running[0] && !decided && in_reach(sweep_channel, sweep_start, running_channel[0], running_t0[0]))
+                              || (running[1] && in_reach(sweep_channel, sweep_start, running_channel[1], running_t0[1]))
+                              || (deq_commit && in_reach(sweep_channel, sweep_start, deq_channel, deq_t0[15:0]));
+  assign deq_protect_next = (running[0] && !decided && in_reach(channel[selected], deq_start, running_channel[0], running_t0[0]))
+                            || (running[1] && in_reach(channel[selected], deq_start, running_channel[1], running_t0[1]));
 
   // absorption window |t0 - t_ref| <= 8
   always_comb begin
@@ -252,12 +287,20 @@ module pulse_queue
       sweep_fetched <= '0;
       sweep_fetched_valid <= 1'b0;
       sweep_fetched_stamp <= 1'b0;
+      sweep_channel <= '0;
       sweep_start <= '0;
       sweep_count <= '0;
       sweep_seen <= '0;
       sweep_valid <= 1'b0;
       sweep_stamp <= 1'b0;
       sweep_lead <= '0;
+      sweep_protected <= 1'b0;
+      deq_protected <= 1'b0;
+      running <= '0;
+      running_channel[0] <= '0;
+      running_channel[1] <= '0;
+      running_t0[0] <= '0;
+      running_t0[1] <= '0;
       absorb_hits <= '0;
       absorb_pending <= 1'b0;
       absorb_held_channel <= '0;
@@ -285,12 +328,20 @@ module pulse_queue
       sweep_fetched <= '0;
       sweep_fetched_valid <= 1'b0;
       sweep_fetched_stamp <= 1'b0;
+      sweep_channel <= '0;
       sweep_start <= '0;
       sweep_count <= '0;
       sweep_seen <= '0;
       sweep_valid <= 1'b0;
       sweep_stamp <= 1'b0;
       sweep_lead <= '0;
+      sweep_protected <= 1'b0;
+      deq_protected <= 1'b0;
+      running <= '0;
+      running_channel[0] <= '0;
+      running_channel[1] <= '0;
+      running_t0[0] <= '0;
+      running_t0[1] <= '0;
       absorb_hits <= '0;
       absorb_pending <= 1'b0;
       absorb_held_channel <= '0;
@@ -303,8 +354,11 @@ module pulse_queue
       // slot table
       valid <= valid & ~remove;
       eligible <= eligible & ~remove;
+      // a late entry kept for a decision is never started
       if (sweep_ready) begin
         eligible[sweep_seen] <= 1'b1;
+      end else if (sweep_late) begin
+        eligible[sweep_seen] <= 1'b0;
       end
       if (allocate) begin
         valid[free_slot] <= 1'b1;
@@ -329,7 +383,8 @@ module pulse_queue
 
       unique case (deq_state)
         DEQ_IDLE: begin
-          if (deq_request && (|candidates) && !absorb_valid && !absorb_pending) begin
+          // a slot the sweep drops in this cycle is still among the candidates
+          if (deq_request && (|candidates) && !absorb_valid && !absorb_pending && !sweep_drop) begin
             selected <= oldest_slot;
             deq_state <= DEQ_FETCH;
           end
@@ -382,12 +437,28 @@ module pulse_queue
       sweep_fetched <= sweep_slot;
       sweep_fetched_valid <= valid[sweep_slot];
       sweep_fetched_stamp <= stamp[sweep_slot];
+      sweep_channel <= channel[sweep_slot];
       sweep_start <= t0[sweep_slot];
       sweep_count <= sweep_written;
       sweep_seen <= sweep_fetched;
       sweep_valid <= sweep_fetched_valid;
       sweep_stamp <= sweep_fetched_stamp;
       sweep_lead <= sweep_count - sweep_start;
+      sweep_protected <= sweep_protect_next;
+      deq_protected <= deq_protect_next;
+
+      // undecided searches
+      if (decided) begin
+        running[0] <= running[1];
+        running[1] <= 1'b0;
+        running_channel[0] <= running_channel[1];
+        running_t0[0] <= running_t0[1];
+      end
+      if (deq_commit) begin
+        running[push_index] <= 1'b1;
+        running_channel[push_index] <= deq_channel;
+        running_t0[push_index] <= deq_t0[15:0];
+      end
 
       // absorption and its outcome strobes
       absorb_pending <= absorb_valid;
@@ -474,5 +545,8 @@ module pulse_queue
 
   assert property (@(posedge clk) disable iff (!rst_n) (owed != 5'h1F));
   assert property (@(posedge clk) disable iff (!rst_n) deq_commit |-> deq_valid && !cancel);
+  assert property (@(posedge clk) disable iff (!rst_n) deq_commit |-> !(late && deq_protected));
+  assert property (@(posedge clk) disable iff (!rst_n) deq_commit |-> !(running[1] && !decided));
+  assert property (@(posedge clk) disable iff (!rst_n || dp_rst) search_done |-> running[0]);
 
 endmodule
