@@ -5,7 +5,8 @@ foreach lef $::env(CELL_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # the power grid would hide the cells at this scale
-save_image -width 1600 \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)

@@ -22,3 +22,12 @@ Runs
      - n/a
      - 628,094 at 8 lanes
      - r01_lanes.rst
+   * - 02
+     - detailed placement
+     - +0.806 (ideal clocks)
+     - 0.000
+     - not checked
+     - n/a
+     - n/a
+     - 799,040
+     - r02_placement.rst
