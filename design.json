@@ -78,12 +78,14 @@
       "+test=deadline",
       "+test=workload",
       "+test=saturation",
-      "+test=spi_reset",
+      "+test=spi_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reflection",
       "+test=coincident",
       "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=histogram",
-      "+test=calibration"
+      "+test=calibration",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
