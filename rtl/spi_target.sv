@@ -16,7 +16,6 @@ module spi_target (
 
   logic        frame_rst_n;
   logic        miso_rst_n;
-  logic        frame_started;
   logic        frame_good;
   logic        frame_live;
   logic [5:0]  bit_count;
@@ -26,30 +25,22 @@ module spi_target (
   logic        load_edge;
   logic        shift_in;
 
-  // the frame logic is held in reset while spi_cs_n is high and leaves it at
-  // the falling edge of spi_cs_n; a frame in which rst_n falls stays dead
-  // until spi_cs_n rises, because its remaining bits must not start a new frame
-  assign frame_rst_n = ~(spi_cs_n & rst_n);
+  // the frame logic is reset while spi_cs_n is high; rst_n clears frame_good,
+  // which only the first edge of a frame sets again, so the rest of a frame in
+  // which rst_n was low is ignored instead of being read as a new frame
+  assign frame_rst_n = ~spi_cs_n;
   assign miso_rst_n = rst_n & ~spi_cs_n;
 
   // frame guard
-  always_ff @(posedge spi_clk or negedge frame_rst_n) begin
-    if (!frame_rst_n) begin
-      frame_started <= 1'b0;
-    end else begin
-      frame_started <= 1'b1;
-    end
-  end
-
   always_ff @(posedge spi_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_good <= 1'b0;
-    end else if (!frame_started) begin
+    end else if (bit_count == 6'd0) begin
       frame_good <= 1'b1;
     end
   end
 
-  assign frame_live = frame_good | ~frame_started;
+  assign frame_live = frame_good | (bit_count == 6'd0);
 
   // edge decode, bit_count holds the number of edges already seen
   assign command_load = frame_live & (bit_count == 6'd15);
