@@ -22,12 +22,13 @@ step() {
   fi
 }
 
-step function signoff run "$config" --only lock,design,bench
+step function signoff run "$config" --only lock,design,bench,mutants,coverage -j 8
 step place make place
 step equivalence make lec
 step early signoff run "$config" --early "$placed"
 step floorplan python3 scripts/check_floorplan.py "$placed" --settings flow/settings.tcl --pending signoff/pending
 step floorplan_cases python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
+step check_cases python3 scripts/test_checks.py --out build/checks/cases
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
