@@ -129,6 +129,10 @@ module pdl_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  longint core_cycles = 0;
+
+  always @(posedge core_clk) core_cycles++;
+
   // adc_clk is offset from core_clk so that their phases drift through every relation
   initial begin
     #1.3;
@@ -436,6 +440,7 @@ module pdl_tb;
   longint spi_last_edge_adc = 0;
   real spi_last_edge_time = 0.0;
   real spi_command_time = 0.0;
+  longint spi_last_edge_cycle = 0;
   logic [31:0] ctrl_shadow = 0;
   logic [31:0] irq_enable_shadow = 0;
 
@@ -453,6 +458,7 @@ module pdl_tb;
       spi_sclk = 1'b1;
       spi_last_edge_time = $realtime;
       spi_last_edge_adc = adc_now;
+      spi_last_edge_cycle = core_cycles;
       if (i == 15) spi_command_time = $realtime;
       #(spi_half);
       spi_sclk = 1'b0;
@@ -483,8 +489,12 @@ module pdl_tb;
   endtask
 
   task automatic clear_histograms();
-    logic [31:0] status;
     spi_write(CTRL, ctrl_shadow | 32'h7000);
+    wait_clear_done();
+  endtask
+
+  task automatic wait_clear_done();
+    logic [31:0] status;
     for (int poll = 0; poll < 20; poll++) begin
       spi_read(STATUS, status);
       if (status[14:12] == 3'b000) break;
@@ -786,6 +796,39 @@ module pdl_tb;
     end
   endtask
 
+  // a clear of one channel, and a read of a counted bin issued three cycles after the sweep step of that bin, so
+  // that the read meets the step's zero on its way into the memory. Both frames start 1 ns after a core_clk edge so
+  // that no SPI edge meets one. The sweep steps bin 0 five core edges after the 48th SPI edge, and a read is issued
+  // four core edges after the 16th.
+  task automatic check_swept_bin(input int channel, input int bin);
+    logic [31:0] value;
+    longint start;
+    int command_edges;
+    @(posedge core_clk);
+    #1.0;
+    spi_write(CTRL, ctrl_shadow | (32'h1000 << channel));
+    command_edges = int'($floor((spi_half + 15.0 * 2.0 * spi_half + 1.0) / core_period));
+    start = spi_last_edge_cycle + bin + 4 - command_edges;
+    // a bin below about 75 is swept before the read frame can start
+    if (core_cycles < start) begin
+      wait (core_cycles == start);
+      #1.0;
+      spi_read(HIST + 'h400 * channel + 'h200 + bin, value);
+      if (value !== 0)
+        fail($sformatf("count of channel %0d bin %0d reads %0d three cycles after the clear swept it", channel, bin, value));
+    end
+    wait_clear_done();
+  endtask
+
+  task automatic check_swept_bins();
+    int bin [3] = '{-1, -1, -1};
+    for (int i = received_record.size() - segment_records; i < received_record.size(); i++)
+      if (!received_record[i][61] && int'(received_record[i][60:52]) > bin[received_record[i][63:62]])
+        bin[received_record[i][63:62]] = int'(received_record[i][60:52]);
+    for (int c = 0; c < 3; c++)
+      if (bin[c] >= 0) check_swept_bin(c, bin[c]);
+  endtask
+
   task automatic run_segment(input int segment);
     load_segment(segment);
     set_levels();
@@ -813,6 +856,7 @@ module pdl_tb;
     wait (!actions_busy && relative_busy == 0 && !workload_busy && !histogram_busy);
     if (seg_kind == EXACT) check_final_exact();
     else check_final_table();
+    check_swept_bins();
     segment_active = 1'b0;
     stop_wave();
   endtask
