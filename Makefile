@@ -42,6 +42,7 @@ export REPORTS_DIR := $(REPORTS)
 export RTL_SOURCES
 
 include tools/tools.mk
+include flow/backend.mk
 
 .PHONY: all synth floorplan pdn place picture clean FORCE
 all: place

@@ -1,0 +1,100 @@
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+CTS_HOOK ?= tools/cts_hook.tcl
+ROUTE_HOOK ?= tools/route_hook.tcl
+FINISH_HOOK ?= tools/finish_hook.tcl
+
+export FAST_LIBS TYP_LIBS CTS_HOOK ROUTE_HOOK FINISH_HOOK
+
+.PHONY: cts route finish gds views eco handoff
+cts: $(RESULTS)/5_cts.odb
+
+$(RESULTS)/5_cts.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+$(RESULTS)/5_cts.sha256: $(RESULTS)/4_place.odb $(SDC_FILE) flow/settings.tcl flow/cts.tcl $(CTS_HOOK) FORCE
+	$(content_stamp)
+
+$(RESULTS)/5_cts.odb $(RESULTS)/5_cts.def &: $(RESULTS)/5_cts.sha256
+	$(call run_stage,$(run_layout) flow/cts.tcl,$(RESULTS)/5_cts.odb $(RESULTS)/5_cts.def)
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(THREADS)
+$(RESULTS)/5_route.sha256: $(RESULTS)/5_cts.odb $(SDC_FILE) flow/settings.tcl flow/route.tcl $(ROUTE_HOOK) FORCE
+	$(content_stamp)
+
+$(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(RESULTS)/5_route.sha256
+	$(call run_stage,$(run_layout) flow/route.tcl,$(RESULTS)/5_route.odb $(RESULTS)/5_route.def)
+
+finish: $(RESULTS)/6_final.odb $(RESULTS)/6_final.png
+
+FINAL_VIEWS := $(RESULTS)/5_fill.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(RESULTS)/6_final.$(corner).spef)
+
+$(RESULTS)/6_final.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+$(RESULTS)/6_final.sha256: $(RESULTS)/5_route.odb $(SDC_FILE) flow/settings.tcl flow/finish.tcl $(FINISH_HOOK) FORCE
+	$(content_stamp)
+
+# one target runs the stage, so that its log keeps one name whichever view is asked for
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.sha256
+	$(call run_stage,$(run_layout) flow/finish.tcl,$(FINAL_VIEWS))
+
+$(filter-out $(RESULTS)/6_final.def,$(FINAL_VIEWS)): $(RESULTS)/6_final.def ;
+
+# sign-off and the pictures read the layout through OpenROAD, which takes the DEF
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.def
+	{ echo 'read_lef $(TECH_LEF)'; for lef in $(CELL_LEFS); do echo "read_lef $$lef"; done; \
+	  echo 'read_def $<'; echo 'write_db $@'; } > $(RESULTS)/6_final_odb.tcl
+	openroad -no_init -exit $(RESULTS)/6_final_odb.tcl > $(LOGS)/6_final_odb.log 2>&1 || { tail $(LOGS)/6_final_odb.log; rm -f $@; exit 1; }
+
+# gds
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final_gds.sha256: stamp_settings = $(CELL_LEFS) $(CELL_GDS) $(LAYER_MAP)
+$(RESULTS)/6_final_gds.sha256: $(RESULTS)/6_final.def flow/gds.py FORCE
+	$(content_stamp)
+
+# the log takes the stage's own name, since the final stage already writes 6_final.log
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final_gds.sha256
+	@echo "6_final_gds: log in $(LOGS)/6_final_gds.log"
+	@python3 flow/gds.py --def $(RESULTS)/6_final.def --top $(DESIGN) --map $(LAYER_MAP) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --output $@ --report $(REPORTS)/6_final_gds.rpt --picture $(RESULTS)/6_final_corner.png \
+	  > $(LOGS)/6_final_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_final_gds.log; rm -f $@; exit 1; }
+
+# hand-off views, one session for each corner
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS := $(RESULTS)/views
+view_libs_slow_1p08V_125C := $(SLOW_LIBS)
+view_libs_typ_1p20V_25C := $(TYP_LIBS)
+view_libs_fast_1p32V_m40C := $(FAST_LIBS)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).lib)
+
+$(VIEWS)/$(DESIGN).%.lib: $(RESULTS)/5_fill.odb $(RESULTS)/6_final.%.spef $(SDC_FILE) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(call run_stage,VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" $(run_layout) flow/views.tcl,$@)
+
+handoff: views gds
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+
+# eco round on the routed database, against sign-off's own parasitics where they exist
+ECO_PARASITICS ?= $(BUILD_DIR)/signoff/$(DESIGN)/parasitics
+export ECO_PARASITICS
+
+eco: $(RESULTS)/7_eco.def
+
+$(RESULTS)/7_eco.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(ECO_PARASITICS)
+$(RESULTS)/7_eco.sha256: $(RESULTS)/5_fill.odb $(SDC_FILE) flow/settings.tcl flow/eco.tcl $(FINISH_HOOK) FORCE
+	$(content_stamp)
+
+$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def &: $(RESULTS)/7_eco.sha256
+	$(call run_stage,$(run_layout) flow/eco.tcl,$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def)
