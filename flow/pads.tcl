@@ -128,6 +128,25 @@ set signal_and_supply_pads [lmap inst [$block getInsts] {
   expr {[string match sg13g2_IOPad* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
 }]
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] {*}$signal_and_supply_pads
+
+# signal ports stand on their bond pads' Metal5, which the pad stacks from Metal2 up, so that no
+# signal shape lies above Metal5; supply ports stay on TopMetal2 with the grid
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set rects [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach rect [lsort -unique $rects] {
+      odb::dbBox_create $moved $port_layer {*}$rect
+    }
+    $moved setPlacementStatus $status
+  }
+}
 remove_io_rows
 
 global_connect
