@@ -11,7 +11,7 @@ FINISH_HOOK ?= tools/finish_hook.tcl
 
 export FAST_LIBS TYP_LIBS CTS_HOOK ROUTE_HOOK FINISH_HOOK
 
-.PHONY: cts route finish gds views eco handoff
+.PHONY: cts test_hold route finish gds views eco handoff
 cts: $(RESULTS)/5_cts.odb
 
 $(RESULTS)/5_cts.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
@@ -21,10 +21,20 @@ $(RESULTS)/5_cts.sha256: $(RESULTS)/4_place.odb $(SDC_FILE) flow/settings.tcl fl
 $(RESULTS)/5_cts.odb $(RESULTS)/5_cts.def &: $(RESULTS)/5_cts.sha256
 	$(call run_stage,$(run_layout) flow/cts.tcl,$(RESULTS)/5_cts.odb $(RESULTS)/5_cts.def)
 
+test_hold: $(RESULTS)/5_test_hold.odb
+
+$(RESULTS)/5_test_hold.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+$(RESULTS)/5_test_hold.sha256: $(RESULTS)/5_cts.odb constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).capture.sdc \
+    flow/settings.tcl flow/test_hold.tcl FORCE
+	$(content_stamp)
+
+$(RESULTS)/5_test_hold.odb $(RESULTS)/5_test_hold.def &: $(RESULTS)/5_test_hold.sha256
+	$(call run_stage,$(run_layout) flow/test_hold.tcl,$(RESULTS)/5_test_hold.odb $(RESULTS)/5_test_hold.def)
+
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(THREADS)
-$(RESULTS)/5_route.sha256: $(RESULTS)/5_cts.odb $(SDC_FILE) flow/settings.tcl flow/route.tcl $(ROUTE_HOOK) FORCE
+$(RESULTS)/5_route.sha256: $(RESULTS)/5_test_hold.odb $(SDC_FILE) flow/settings.tcl flow/route.tcl $(ROUTE_HOOK) FORCE
 	$(content_stamp)
 
 $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(RESULTS)/5_route.sha256

@@ -11,7 +11,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_db $results/5_cts.odb
+read_db $results/5_test_hold.odb
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
@@ -31,7 +31,7 @@ set_routing_layers -signal $routing_layers -clock Metal4-Metal5
 
 # Metal2 and Metal3 carry most pin access and keep the most room in reserve; at 0.65 and 0.5 the
 # strip between the west pads and the channel C ring buffers was left one track over on 107 edges
-set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
