@@ -19,8 +19,9 @@ set_cmd_units -time ns
 
 set endpoints [llength [all_registers -data_pins]]
 puts "CAPTURE_CHECK_ENDPOINTS $endpoints"
-puts "CAPTURE_CHECK_HOLD [format %.4f [sta::worst_slack_cmd min]]"
-puts "CAPTURE_CHECK_VIOLATORS [llength [sta::endpoint_violators min]]"
+# the timer answers in seconds
+puts "CAPTURE_CHECK_HOLD [format %.4f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
+puts "CAPTURE_CHECK_VIOLATORS [sta::endpoint_violation_count min]"
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -fields {slew cap input_pins} -digits 3
 puts "CAPTURE_CHECK_DONE"

@@ -82,8 +82,9 @@ def next_output(design, tech, instance, by_pin):
     return by_pin[(instance, outputs[0])]
 
 
-def judge_net(net, design, tech):
+def judge_net(net, design, tech, pin_taper):
     problems, layers, segments, patches = [], {}, 0, 0
+    pin_access = 0
     if not net.wires:
         return [f"{net.name}: not routed"], layers
     rule = design.rules.get(net.rule) if net.rule else None
@@ -98,6 +99,12 @@ def judge_net(net, design, tech):
             problems.append(f"{net.name}: unknown layer {wire['layer']}")
             continue
         segments += 1
+        # the router narrows the rule's wire only where it enters a pin; a short taper is that
+        # access, and a longer one is a thin trunk
+        length = abs(wire["end"][0] - wire["start"][0]) + abs(wire["end"][1] - wire["start"][1])
+        if wire["taper"] and length <= pin_taper + EPSILON:
+            pin_access += 1
+            continue
         width = layer.width
         if wire["taper"] == "" and rule and wire["layer"] in rule["layers"]:
             width = rule["layers"][wire["layer"]].get("width", layer.width)
@@ -117,6 +124,8 @@ def judge_net(net, design, tech):
             problems.append(f"{net.name}: rule {net.rule} spaces {name} at {entry['spacing']:g} um, under twice the minimum {least:g} um")
     if patches:
         layers["patches"] = patches
+    if pin_access:
+        layers["pin access tapers"] = pin_access
     return problems, layers
 
 
@@ -125,6 +134,7 @@ def main():
     parser.add_argument("def_file", type=Path, metavar="DEF")
     parser.add_argument("--port", default="core_clk")
     parser.add_argument("--lef", type=Path, action="append", help="LEF files, technology first (default: the kit's)")
+    parser.add_argument("--pin-taper", type=float, default=1.0, help="longest tapered segment taken as pin access, um")
     args = parser.parse_args()
 
     try:
@@ -151,11 +161,12 @@ def main():
         if net is None:
             problems.append(f"{name}: not among the routed nets")
             continue
-        found, layers = judge_net(net, routed, tech)
+        found, layers = judge_net(net, routed, tech, args.pin_taper)
         problems += found
         used = ", ".join(f"{layer} {entry['segments']} segments {entry['width']:g} um wide, spaced {entry['spacing']:g} um"
-                         for layer, entry in layers.items() if layer != "patches")
-        print(f"  {name}: rule {net.rule or '-'}; {used or 'no wires'}")
+                         for layer, entry in layers.items() if isinstance(entry, dict))
+        access = f"; {layers['pin access tapers']} pin access tapers" if "pin access tapers" in layers else ""
+        print(f"  {name}: rule {net.rule or '-'}; {used or 'no wires'}{access}")
     for problem in problems[:30]:
         print(f"error: {problem}")
     if len(problems) > 30:

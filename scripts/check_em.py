@@ -13,6 +13,7 @@ from layout_files import LayoutError  # noqa: E402
 
 BUCKET = 20.0
 TOLERANCE = 0.002
+NEAR_VIA_UM = 12.0
 HEADER = ["node0 layer", "node0 x location", "node0 y location", "node1 layer", "node1 x location", "node1 y location", "current"]
 
 
@@ -159,6 +160,15 @@ def check_net(name, rows, design, tech, instances, scale, results, problems):
         for cut in cuts:
             # the solver splits a wide via array into several resistors, so their currents add up per via
             found = {index for point in (start, end) for _, index in vias.at(cut, point)}
+            if not found and not (instances.at("cells", start) or instances.at("cells", end)):
+                # the solver may hang a large array on a node just beside it: take the nearest array
+                # of that cut whose centre lies within NEAR_VIA_UM of the resistor's middle
+                near = [index for index, via in enumerate(placed_vias)
+                        if via["cut"] == cut and math.dist(via["at"], middle) <= NEAR_VIA_UM]
+                if near:
+                    found = {min(near, key=lambda item: math.dist(placed_vias[item]["at"], middle))}
+                    results.setdefault("_near", 0)
+                    results["_near"] += 1
             if not found:
                 if instances.at("cells", start) or instances.at("cells", end):
                     skipped += 1
@@ -240,12 +250,14 @@ def main():
     lines = table(results, tech, args.cap, args.scale)
     if skipped:
         lines += ["", f"{skipped} segments inside cell, macro or pad outlines are not grid wiring and are left out"]
+    if results.get("_near"):
+        lines += [f"{results['_near']} via resistors start beside their array and were given to the nearest array within {NEAR_VIA_UM:g} um"]
     print("\n".join(lines))
     if args.table:
         args.table.parent.mkdir(parents=True, exist_ok=True)
         args.table.write_text("\n".join(lines) + "\n")
 
-    over = sum(entry["over"] for name, entry in results.items() if name != "cap")
+    over = sum(entry["over"] for name, entry in results.items() if isinstance(entry, dict))
     for problem in problems[:20]:
         print(f"error: {problem}")
     if len(problems) > 20:
