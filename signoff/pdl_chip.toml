@@ -7,6 +7,11 @@ synth = "build/pdl_chip/1_synth.v"
 odb = "build/pdl_chip/6_final.odb"
 gds = "build/pdl_chip/6_final.gds"
 
+# the extra rules run on one core and take over an hour on this die; a release leaves them out at
+# this size too
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pdl_chip.func.sdc"]
