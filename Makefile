@@ -44,7 +44,7 @@ export RTL_SOURCES
 include tools/tools.mk
 include flow/backend.mk
 
-.PHONY: all synth floorplan pdn place picture clean FORCE
+.PHONY: all synth floorplan pdn place picture signoff checks clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.v
@@ -103,6 +103,17 @@ picture: $(RESULTS)/2_floorplan.png $(RESULTS)/4_place.png
 $(RESULTS)/%.png: $(RESULTS)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl \
 	  > $(LOGS)/$*_image.log 2>&1
+
+# the sign-off command, then the project's own checks on what it does not measure; both run even
+# when the first fails, and make fails if either did
+signoff: gds finish
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	bash scripts/own_checks.sh || status=1; \
+	exit $$status
+
+checks:
+	bash scripts/own_checks.sh
 
 clean:
 	rm -rf $(RESULTS)
