@@ -32,7 +32,7 @@ the architecture is reviewed in the same way.
      - ``+test=deadline``, where a B pulse 5.0 us after an A pulse that
        waits behind a channel C search is dropped as late and one placed
        later is kept, and the RTL assertion on every ring word read
-     - open
+     - test passes (run 04)
    * - R2
      - At 8 lanes a pulse could be searched only from 20.7 to 25.6 us after
        detection. Slots freed at dequeue refilled at once and had expired by
@@ -42,7 +42,7 @@ the architecture is reviewed in the same way.
      - Entries are dropped as soon as they expire, at every ``LANES`` value,
        by a sweep that visits every slot in 16 cycles.
      - reference model workload, ``+test=workload``
-     - open
+     - workload passes at 8 lanes, 4,096 cycles a search (run 04)
    * - R3
      - The multiply phase is 16 x ceil(2,048 / ``LANES``) cycles, 13.1 cycles
        over 32,768 / ``LANES`` at 11 lanes and 5.3 at 12. With 100 cycles of
@@ -53,7 +53,7 @@ the architecture is reviewed in the same way.
        whole 110 cycles are left for the overhead. The overhead is itemized
        against them, with a target of 34. The limit is unchanged.
      - ``+test=workload`` (search cycles and lanes against the sign-off goal)
-     - open
+     - met, overhead 0 of 110 cycles at 8 lanes (run 04)
    * - R4
      - With the baseline at code 600, a pulse to code 40 gives -560, which the
        10-bit sample clips to -512, so the charge of large pulses was wrong.
@@ -62,7 +62,7 @@ the architecture is reviewed in the same way.
        correlator take the 10-bit sample with a saturation flag, unclipped
        from base - 512 to base + 511.
      - ``+test=saturation``
-     - open
+     - test passes (run 04)
    * - R5
      - ``rst_n`` released through a synchronizer on ``spi_sclk``, which runs
        only inside frames, so the first two bits after reset were sampled in
@@ -72,7 +72,7 @@ the architecture is reviewed in the same way.
        in reset while ``spi_cs_n`` is high or ``rst_n`` low, and the host keeps
        ``spi_cs_n`` high while ``rst_n`` is low.
      - ``+test=spi_reset``
-     - open
+     - test passes (run 04)
    * - R6
      - A 2,215 um core in a 2,700 um die left 242.5 um per side. The 180 um pad
        row then left 62.5 um for 70 um bond pads, a 36 um seal ring and the
@@ -82,7 +82,7 @@ the architecture is reviewed in the same way.
        2,900 um.
      - floorplan script report of the clearances on every side, DRC of the
        GDS with seal ring
-     - open
+     - clearances reported (run 02); DRC of the sealed GDS in run 04
    * - R7
      - Three 512x32 macros (685.49 um each) in the south row of a 2,215 um core
        left about 78 um once the end halos were taken. Two 80 um gaps would
@@ -93,7 +93,7 @@ the architecture is reviewed in the same way.
        and the third pair stands in the east arm above the row's east end.
      - macro placement with 40 um halos at the frozen outline, global-route
        overflow at the gap mouths recorded in runs/
-     - open
+     - no overflow at the gap mouths (run 03); the west strip beside channel C needed lower Metal2 and Metal3 reserves
    * - R8
      - A 20 um TopMetal2 ring segment beside a 4 um strap at 2 um spacing along
        2,200 um breaks the kit's rule TM2.bR, though the rule as written
@@ -104,7 +104,7 @@ the architecture is reviewed in the same way.
        connections.
      - TopMetal2 spacing script on the routed design, seen to fail once on a
        wide-beside-narrow pair, and the kit's DRC deck
-     - open
+     - script passes on the final GDS and fails on its bad case (run 04)
    * - S1
      - The last edge of a register write toggled the request, and
        ``spi_cs_n`` rising 20 ns later reset the toggle and held data before
@@ -115,7 +115,7 @@ the architecture is reviewed in the same way.
        are reset by ``rst_n`` only. ``spi_cs_n`` resets the bit counter, shift
        register and frame state.
      - ``+test=spi_reset``
-     - open
+     - test passes (run 04)
    * - S2
      - A reflection above threshold was queued and searched as a pulse of its
        own after its discharge had matched, which pushed a channel B discharge
@@ -127,7 +127,7 @@ the architecture is reviewed in the same way.
        ``t0 + L`` and counts it as matched. The workload run also reports
        matched pairs per second.
      - ``+test=reflection``, ``+test=workload``
-     - open
+     - fixed and tested; the queue keeps an entry that an undecided search may absorb (run 04)
    * - S3
      - In scan capture the ADC and SPI flops are on ``core_clk``, but ``func``
        times those paths as asynchronous and ``shift`` does not hold-time
@@ -138,7 +138,7 @@ the architecture is reviewed in the same way.
        ``core_clk`` and no asynchronous exceptions, and its violations are
        repaired.
      - capture-mode hold timing check script
-     - open
+     - check passes at every corner after hold repair in shift and capture (run 04)
    * - S4
      - With the correlator idle, pulses on A and B at sample 0 waited until
        2,063 samples were written. A's search ended at 4,524 and B, past its
@@ -150,7 +150,7 @@ the architecture is reviewed in the same way.
        deadline is unchanged. At 8 lanes a search outlasts ``D_KEEP``, so the
        second of two coincident pulses is still dropped as late.
      - ``+test=coincident``
-     - open
+     - fixed and tested (run 04)
 
 The review found sound the stage rates (FIFO, ring bandwidth on single-port
 macros, report port and histogram add stage), the macro area of 1.668 mm2, the

@@ -501,8 +501,9 @@ equality holds again from zero.
 At 8 lanes an entry is kept for 25.66 us after its ``t0``, less than the
 35.6 us of one search. DROPPED_LATE therefore also counts pulses that would
 have had to wait for a whole search, such as the second of two pulses that
-arrive together, and reflections with a lag below about 1,060 samples, which
-expire before the search of their own pulse absorbs them. The derivation is in
+arrive together. A reflection that an undecided search of its channel may
+still absorb is kept past its deadline until that search decides, so a
+short-lag reflection is counted MATCHED, not DROPPED_LATE. The derivation is in
 the PENNYROYAL-PDL specification, section Deadline.
 
 

@@ -575,14 +575,17 @@ that arrives while a search runs can be the next one searched only if its
 search started. Of two pulses on two channels at one sample, with the
 correlator idle, one is searched and the other is dropped as late.
 
-A reflection expires in the same way before the search of its own pulse
-decides, if its lag is short. The decision comes some 3,630 samples after
-``t0`` (a start lead of about 60 samples and 4,105 cycles of search and
-compare), and a reflection at lag ``L`` expires once the writer passes
-``t0 + L + 2,566``. A
-reflection with a lag below about 1,060 samples (10.6 us) is therefore counted
-in DROPPED_LATE and raises the drop interrupt instead of being absorbed. It is
-not searched either way, and the match of its pulse is not affected.
+A reflection with a short lag would expire in the same way before the search
+of its own pulse decides. The decision comes some 3,630 samples after ``t0`` (a
+start lead of about 60 samples and 4,105 cycles of search and compare), and a
+reflection at lag ``L`` passes ``D_KEEP`` once the writer reaches
+``t0 + L + 2,566``, which happens first for lags below about 1,060 samples
+(10.6 us). The queue therefore records each started search until its decision,
+and an entry of that search's channel whose ``t0`` lies within the absorption
+window of the search (``t0`` to ``t0`` + 2,055) is exempt from the late drop
+meanwhile. Such an entry is never started, since its window is no longer whole.
+When the decision comes, an absorbed entry is counted MATCHED and any other
+exempt entry that is late is dropped as late by the normal sweep.
 
 Search overhead
 ---------------
