@@ -9,6 +9,11 @@ set_routing_layers -signal $routing_layers
 # the scan taps hold a constant until the stitch, so repair would remove them
 set_dont_touch [get_cells $scan_tap_pattern]
 
+# each constant pin gets its own tie cell, which the placer then sets beside it: synthesis shares
+# one tie net over every macro's BIST, mask and spare pins, and the buffered tree that repair built
+# on it broke the macro pins' slew limits at the slow corner
+repair_tie_fanout
+
 # first placement, for the stitch and the scan enable tree, before repair buffers any of it
 global_placement -density $place_density
 
