@@ -47,14 +47,6 @@ set report_outputs [get_ports {report_data[*] report_valid}]
 set_output_delay -clock report_clk -max 7.0 $report_outputs
 set_output_delay -clock report_clk -min 0.0 $report_outputs
 
-# scan inputs
-# adc_a[3:0] and adc_c[3:0] also carry the scan inputs, and their only other loads are the scan
-# data pins of the chains' first flops. scan_en is held at 0 here, so those pins pass nothing, but
-# the flops' Liberty arcs carry no condition on the enable; without this the repairs undo the
-# delay that shift needs on those paths
-set scan_inputs [get_ports {adc_a[0] adc_a[1] adc_a[2] adc_a[3] adc_c[0] adc_c[1] adc_c[2] adc_c[3]}]
-set_false_path -from $scan_inputs -to [get_pins -hierarchical */SCD]
-
 # spi interface
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 set_input_delay -clock spi_sclk -max 20.0 $spi_inputs

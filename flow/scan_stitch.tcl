@@ -47,6 +47,26 @@ foreach inst [$block getInsts] {
 }
 set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
+# each chain starts at the adc capture register of its own scan-in pin, so that in func the path
+# from the pin to the first scan data pin stays within adc_clk; the delay that hold in shift needs
+# there, about the tree's insertion, then costs nothing against a crossing bound
+proc chain_head {index} {
+  set channel [expr {$index < 4 ? "a" : "c"}]
+  set name "u_core.u_front_end_${channel}.u_capture.sample\[[expr {$index % 4}]\]"
+  foreach inst $::flops {
+    if {[string first $name [string map {\\ {}} [$inst getName]]] == 0} {
+      return $inst
+    }
+  }
+  error "no adc capture register $name to start chain $index"
+}
+
+set heads {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  lappend heads [chain_head $index]
+}
+set flops [lmap inst $flops {expr {$inst in $heads ? [continue] : $inst}}]
+
 # eight runs of equal length, the lower four fed from the south pads and the upper four from the west
 set total [llength $flops]
 set taps [lsort [lmap inst [$block getInsts] {
@@ -79,6 +99,7 @@ for {set segment 0} {$segment < $scan_chains} {incr segment} {
     incr end -1
   }
   set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+  set chain [linsert $chain 0 [lindex $heads $index]]
 
   set previous $scan_in
   foreach inst $chain {
