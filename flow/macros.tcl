@@ -62,15 +62,19 @@ if {$column_gap < $macro_halo} {
   error "ring-buffer pairs have [format %.1f $column_gap] um between them"
 }
 
+# the column stands off the core's west edge by a routing corridor inside the halo, because the
+# nets that leave a ring-buffer channel southwards otherwise all turned through the strip between
+# the core and the west pads, and global routing overflowed there by one track on about 100 edges
+set column_x [expr {$core_llx + $west_corridor}]
 set y [expr {$row_top + $column_gap}]
 foreach {channel patterns} $ring_pairs {
   lassign $patterns lower_pattern upper_pattern
-  place_macro_at [find_macro $lower_pattern] $core_llx $y MX
-  place_macro_at [find_macro $upper_pattern] $core_llx [expr {$y + $ring_height + $ring_channel}] R0
+  place_macro_at [find_macro $lower_pattern] $column_x $y MX
+  place_macro_at [find_macro $upper_pattern] $column_x [expr {$y + $ring_height + $ring_channel}] R0
   set channel_center($channel) [expr {$y + $ring_height + $ring_channel / 2.0}]
   set y [expr {$y + $ring_pair_height + $column_gap}]
 }
-set column_east [expr {$core_llx + $ring_width}]
+set column_east [expr {$column_x + $ring_width}]
 
 # pulse queue under the notch at the inner corner, pins down towards the correlator
 foreach inst [$block getInsts] {

@@ -66,6 +66,7 @@ set track_pitches {
 # macros
 set macro_halo 40.0
 set ring_channel 100.0
+set west_corridor 20.0
 set histogram_channel 80.0
 set macro_gap 80.0
 
