@@ -33,8 +33,9 @@ SDC_FILE ?= constraints/$(DESIGN).func.sdc
 DONT_USE_CELLS := sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
   sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
-# an empty width derives the core from the synthesized area
-CORE_WIDTH ?=
+# the outline frozen at RTL freeze: 634,020 um2 of cells at synthesis and 1,668,499 um2 of macros
+# make 52% of an L of width 2,233.98 um, in a die of 2,906.40 um; an empty width derives it afresh
+CORE_WIDTH ?= 2233.98
 
 export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS SDC_FILE DONT_USE_CELLS CORE_WIDTH
 export RESULTS_DIR := $(RESULTS)

@@ -31,3 +31,30 @@ Runs
      - n/a
      - 799,040
      - r02_placement.rst
+   * - 03
+     - GDS with seal ring and fill, whole sign-off stopped in DRC
+     - +0.660 (flow extraction)
+     - 0.000
+     - +0.078 func; -2.450 shift at sign-off
+     - 0 after adjustment (162 before)
+     - 0 router markers
+     - 843,529
+     - r03_first_route.rst
+   * - 04
+     - GDS with seal ring and fill, four intermediate builds
+     - +0.549 (flow extraction)
+     - 0.000
+     - +0.084 func, +0.055 shift (stage)
+     - 0 after the corridor (108 before)
+     - 0 router markers
+     - 844,376
+     - r04_final_layout.rst
+   * - 05
+     - whole sign-off of run 04
+     - +0.632 (sign-off extraction)
+     - 0.000
+     - +0.068 (shift, fast)
+     - 0
+     - 0 router; density rules only in the kit deck
+     - 844,380
+     - r05_signoff.rst
