@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import multiprocessing
 import os
 import re
 import subprocess
@@ -13,6 +14,31 @@ import klayout.lay as lay
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 KLAYOUT_TECH = KIT / "libs.tech" / "klayout"
 KIT_SCRIPTS = KLAYOUT_TECH / "tech" / "scripts"
+
+EDGE_SEAL = (39, 0)
+FILLER_DATATYPE = 22
+ACTIV_FILLER = (1, FILLER_DATATYPE)
+POLY_FILLER = (5, FILLER_DATATYPE)
+
+# Activ:filler squares of 3.4 um on a 5 um grid, each crossed by a GatPoly:filler bar with 0.2 um end caps
+# (GFil.j asks for 0.18 um)
+FEOL_FILL_PITCH = 5.0
+# the widest keep-out around a cell's own shapes (AFil.i, 1.5 um from PWell:block)
+OUTLINE_SPACE = 1.5
+# Seal.b, 4.9 um from Activ to the ring, rounded up
+SEAL_SPACE = 5.0
+
+# second metal fill, 1 um squares (MFil.a1) 0.42 um apart and from the metal (MFil.b, MFil.c), in the gaps
+# the kit's fill grid leaves between routes
+METAL_FILL_LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+METAL_FILL_SIZE = 1.0
+METAL_FILL_SPACE = 0.42
+# MFil.d, 1 um from TRANS, also kept from the outlines of macros and pads
+METAL_FILL_KEEP_OUT = 1.0
+METAL_FILL_TILE = 200.0
+TRANS = (26, 0)
+NO_METAL_FILLER = (160, 0)
+METAL_FILL_INPUT = None
 
 # the kit's SRAM layouts hold placeholder cells with no shapes
 EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$\d+)?")
@@ -67,6 +93,120 @@ def corner_picture(gds, picture, die, size):
     view.save_image(str(picture), 1200, 1200)
 
 
+def fill_area(layout, top):
+    dbu = layout.dbu
+    seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
+    if seal.is_empty():
+        raise RuntimeError(f"{top.name} has no seal ring")
+    return seal.merged().holes().sized(-round(SEAL_SPACE / dbu))
+
+
+def fill_only_cells(layout):
+    # a cell counts as fill when all its shapes are on the filler datatype
+    result = set()
+    for index in layout.each_cell_bottom_up():
+        cell = layout.cell(index)
+        used = [layout.get_info(layer) for layer in layout.layer_indexes() if not cell.bbox(layer).empty()]
+        if used and all(info.datatype == FILLER_DATATYPE for info in used):
+            result.add(index)
+    return result
+
+
+def activ_poly_fill(layout, top):
+    dbu = layout.dbu
+    fill_cells = fill_only_cells(layout)
+    edge_seal = layout.layer(*EDGE_SEAL)
+    outlines = db.Region()
+    for instance in top.each_inst():
+        cell = instance.cell
+        if instance.cell_index in fill_cells or cell.name.startswith("VIA_") or not cell.bbox(edge_seal).empty():
+            continue
+        outlines.insert(instance.bbox())
+
+    # every instance outline is a keep-out, so only the seal ring is left to space from
+    area = fill_area(layout, top) - outlines.sized(round(OUTLINE_SPACE / dbu))
+
+    tile = layout.create_cell(f"{top.name}_ACTIV_POLY_FILL")
+    tile.shapes(layout.layer(*ACTIV_FILLER)).insert(db.DBox(0.2, 0.0, 3.6, 3.4))
+    tile.shapes(layout.layer(*POLY_FILLER)).insert(db.DBox(0.0, 0.8, 3.8, 2.6))
+    footprint = db.DBox(0.0, 0.0, 3.8, 3.4).to_itype(dbu)
+    step = round(FEOL_FILL_PITCH / dbu)
+    top.fill_region(area, tile.cell_index(), footprint, db.Vector(step, 0), db.Vector(0, step),
+                    db.Point(0, 0), None, db.Vector(0, 0), None)
+    activ = db.Region(top.begin_shapes_rec(layout.layer(*ACTIV_FILLER))).area() * dbu * dbu
+    poly = db.Region(top.begin_shapes_rec(layout.layer(*POLY_FILLER))).area() * dbu * dbu
+    return area.area() * dbu * dbu, activ, poly
+
+
+def metal_gaps(layout, top, number, area, outlines, tile):
+    dbu = layout.dbu
+    space = round(METAL_FILL_SPACE / dbu)
+    size = round(METAL_FILL_SIZE / dbu)
+    keep_out = round(METAL_FILL_KEEP_OUT / dbu)
+    probe = tile.enlarged(db.Vector(keep_out + space, keep_out + space))
+    blocked = db.Region()
+    for datatype in (0, 2, FILLER_DATATYPE):
+        blocked.insert(db.Region(top.begin_shapes_rec_touching(layout.layer(number, datatype), probe)))
+    blocked = blocked.sized(space)
+    for layer in (TRANS, NO_METAL_FILLER, (number, 23), (number, 24)):
+        blocked.insert(db.Region(top.begin_shapes_rec_touching(layout.layer(*layer), probe)).sized(keep_out))
+    # the tile edge is pulled in by half a space, so squares from neighbouring tiles stay apart
+    free = (area & db.Region(tile.enlarged(db.Vector(-space // 2, -space // 2)))) - blocked - outlines
+
+    # a second pass with its own origin fills much of what the first one leaves
+    square = layout.create_cell("square")
+    square.shapes(layout.layer(number, FILLER_DATATYPE)).insert(db.Box(0, 0, size, size))
+    target = layout.create_cell("target")
+    row, column, margin = db.Vector(size + space, 0), db.Vector(0, size + space), db.Vector(space, space)
+    left = db.Region()
+    target.fill_region(free, square.cell_index(), square.bbox(), row, column, None, left, margin, None)
+    target.fill_region(left, square.cell_index(), square.bbox(), row, column, None, None, margin, None)
+    boxes = [polygon.bbox() for polygon in db.Region(target.begin_shapes_rec(layout.layer(number, FILLER_DATATYPE))).each()]
+    layout.delete_cell(target.cell_index())
+    layout.delete_cell(square.cell_index())
+    return boxes
+
+
+def metal_tiles_fill(job):
+    number, tiles = job
+    layout, top, area, outlines = METAL_FILL_INPUT
+    boxes = []
+    for tile in tiles:
+        boxes += [(box.left, box.bottom, box.right, box.top) for box in metal_gaps(layout, top, number, area, outlines[number], tile)]
+    return number, boxes
+
+
+def metal_fill(layout, top, workers):
+    global METAL_FILL_INPUT
+    dbu = layout.dbu
+    area = fill_area(layout, top)
+    keep_out = round(METAL_FILL_KEEP_OUT / dbu)
+    outlines = {}
+    for number in METAL_FILL_LAYERS.values():
+        layer = layout.layer(number, 0)
+        outlines[number] = db.Region([instance.bbox() for instance in top.each_inst()
+                                      if not instance.cell.name.startswith("VIA_") and not instance.cell.bbox(layer).empty()
+                                      and instance.cell.bbox(layout.layer(*EDGE_SEAL)).empty()]).sized(keep_out)
+    extent = area.bbox()
+    step = round(METAL_FILL_TILE / dbu)
+    tiles = [db.Box(x, y, min(x + step, extent.right), min(y + step, extent.top))
+             for x in range(extent.left, extent.right, step) for y in range(extent.bottom, extent.top, step)]
+    METAL_FILL_INPUT = (layout, top, area, outlines)
+    # the workers are forked, so they share the layout read here
+    jobs = [(number, tiles[part::workers]) for number in METAL_FILL_LAYERS.values() for part in range(workers)]
+    with multiprocessing.get_context("fork").Pool(workers) as pool:
+        results = pool.map(metal_tiles_fill, jobs, chunksize=1)
+    fill = layout.create_cell(f"{top.name}_METAL_FILL")
+    added = {}
+    for number, boxes in results:
+        shapes = fill.shapes(layout.layer(number, FILLER_DATATYPE))
+        for box in boxes:
+            shapes.insert(db.Box(*box))
+        added[number] = added.get(number, 0) + len(boxes) * METAL_FILL_SIZE * METAL_FILL_SIZE
+    top.insert(db.CellInstArray(fill.cell_index(), db.Trans()))
+    return added
+
+
 def kit_script(script, arguments, log, files=()):
     environment = dict(os.environ, PDK="ihp-sg13g2", PDK_ROOT=str(KIT.parent), KLAYOUT_PATH=str(KLAYOUT_TECH))
     command = ["klayout", "-n", "sg13g2", "-zz", "-r", str(KIT_SCRIPTS / script)]
@@ -78,7 +218,7 @@ def kit_script(script, arguments, log, files=()):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="stream the routed DEF with its cells, seal ring and metal fill")
+    parser = argparse.ArgumentParser(description="stream the routed DEF with its cells, seal ring and fill")
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
     parser.add_argument("--lef", type=Path, action="append", required=True, help="technology LEF first")
     parser.add_argument("--gds", type=Path, action="append", required=True, help="layouts of the cells and macros")
@@ -86,12 +226,14 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--output", type=Path, required=True)
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--threads", type=int, default=4, help="workers for the second metal fill")
     parser.add_argument("--picture", type=Path, help="PNG of the die's southwest corner, with seal ring, pads and fill")
     args = parser.parse_args()
 
     folder = args.output.parent
     merged = folder / f"{args.output.stem}.merged.gds"
     sealed = folder / f"{args.output.stem}.sealed.gds"
+    filled = folder / f"{args.output.stem}.filled.gds"
     lines = []
 
     start = time.time()
@@ -109,14 +251,32 @@ def main():
     lines.append(f"seal_ring_s {time.time() - start:.0f}")
 
     # metal fill
-    # on a die of this size the kit's Activ and poly fill runs for more than 27 minutes, so only the
-    # metals are filled here
+    # the kit's Activ and poly fill runs for more than 27 minutes on a die of this size, so it is
+    # replaced by the tiled fill below
     start = time.time()
-    kit_script("filler.py", [("output_file", args.output), ("no_activ", None)], folder / "6_fill.log", [sealed])
+    kit_script("filler.py", [("output_file", filled), ("no_activ", None)], folder / "6_fill.log", [sealed])
     lines.append(f"fill_s {time.time() - start:.0f}")
 
+    # activ and poly fill
+    start = time.time()
     layout = db.Layout()
-    layout.read(str(args.output))
+    layout.read(str(filled))
+    area, activ, poly = activ_poly_fill(layout, layout.top_cell())
+    lines.append(f"feol_fill_s {time.time() - start:.0f}")
+
+    # second metal fill
+    start = time.time()
+    added = metal_fill(layout, layout.top_cell(), args.threads)
+    lines.append(f"metal_fill_s {time.time() - start:.0f}")
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    layout.write(str(args.output), options)
+    lines.append(f"feol_fill_area_um2 {area:.0f}")
+    lines.append(f"activ_fill_um2 {activ:.0f} ({100 * activ / die.area():.1f} % of the die)")
+    lines.append(f"poly_fill_um2 {poly:.0f} ({100 * poly / die.area():.1f} % of the die)")
+    for name, number in METAL_FILL_LAYERS.items():
+        lines.append(f"{name.lower()}_second_fill_um2 {added[number]:.0f}")
+
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [args.top]:
         raise RuntimeError(f"the final layout has top cells {tops}, not {args.top} alone")
@@ -126,6 +286,7 @@ def main():
     args.report.write_text("\n".join(lines) + "\n")
     merged.unlink()
     sealed.unlink()
+    filled.unlink()
     print("\n".join(lines))
     return 0
 
