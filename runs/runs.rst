@@ -58,3 +58,21 @@ Runs
      - 0 router; density rules only in the kit deck
      - 844,380
      - r05_signoff.rst
+   * - 06
+     - whole sign-off of run 04 with --record
+     - +0.632
+     - 0.000
+     - +0.068
+     - 0
+     - density rules only (runs/signoff.csv written)
+     - 844,376
+     - r05_signoff.rst (same layout)
+   * - 07
+     - GDS with Activ, GatPoly and metal fill; sign-off DRC and LVS
+     - unchanged
+     - unchanged
+     - unchanged
+     - 0
+     - 0
+     - 844,376
+     - r07_fill.rst

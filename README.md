@@ -4,7 +4,7 @@ PENNYROYAL-PDL is a three-channel partial-discharge locator for online cable mon
 
 ![Layout of pdl_chip](runs/layout.png)
 
-**The design is not signed off.** The last whole sign-off run (run 05 in `runs/`) passed every check but the kit's density rules and the record, and the project's own checks all passed; each miss stands in `signoff/pending` with its figure. Activ and GatPoly fill is not in the GDS stage yet.
+**The design is not signed off.** The last whole sign-off runs (runs 05 and 06 in `runs/`) passed every check but the kit's density rules, and the project's own checks all passed. The GDS stage then gained Activ, GatPoly and metal fill, and sign-off's DRC and LVS on that GDS (run 07, `--only drc,lvs`) pass. No whole run has been made on the filled GDS yet, and one rule of the plan is unmet (SRAM clock order, in `signoff/pending`).
 
 The RTL is frozen, and so is the outline derived from it: 634,020 um2 of standard cells at synthesis and 1,668,499 um2 of macros fill 52% of an L of 2,233.98 um square less its 744.7 um notch, in a die of 2,906.40 um (8,447,161 um2). From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -20,13 +20,14 @@ The RTL is frozen, and so is the outline derived from it: 634,020 um2 of standar
 | Core clock skew, slow corner (own check) | 0.6 ns or less | 0.544 ns | 05 |
 | Clock trunk on double width and spacing (own check) | every trunk net | 3 nets pass | 05 |
 | Static IR drop per rail at the workload power | 1.6% (2% at 1.25 times) | VDD 0.45%, VSS 0.29% | 05 |
+| SRAM clock no later than its capture flops | every macro | 10 of 13 later, by up to 0.147 ns (open) | 04 |
 | Supply current density at 1.25 times the workload current (own check) | under 60% of the LEF DC limit | 38.0% worst (Metal1), per layer in run 05 | 05 |
 | TopMetal2 spacing beside wide lines (own check) | 5 um over 50 um runs | clean | 05 |
 | Search time | 32,768 / 8 + 110 = 4,206 cycles | 4,096 cycles (overhead 0), 28,076 searches per second | 05 |
 | Cells | 64,000 or less (32,000 planned) | 37,719 at synthesis, 35,852 logic cells | 05 |
 | Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 | 05 |
 | Coverage, lines and branches | 90% | 99.33% / 97.17% | 05 |
-| DRC and LVS of the final GDS with seal ring and fill | clean | LVS clean; DRC clean but for 7 density rules (Activ, GatPoly, Metal2 to Metal5 windows) | 05 |
+| DRC and LVS of the final GDS with seal ring and fill | clean | clean (876 pad-exit markers where bond pads meet I/O cells are not counted) | 07 |
 
 The limits are the specification's and stand in `signoff/pdl_chip.limits.toml`. Each figure names the record in `runs/` that made it; runs/runs.rst has the table of all runs.
 
