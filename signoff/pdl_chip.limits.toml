@@ -122,3 +122,10 @@ max = 16
 [[goal]]
 figure = "searches_per_second"
 value = "115000000 / bench_search_cycles"
+
+# outline frozen at RTL freeze: 634,020 um2 of cells at synthesis and 1,668,499 um2 of macros at 52%
+# utilization of the L give a core width of 2,233.98 um and a square die of 2,906.40 um
+[[goal]]
+figure = "die_area_um2"
+min = 8447000
+max = 8447200
