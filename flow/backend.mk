@@ -89,12 +89,14 @@ view_libs_fast_1p32V_m40C := $(FAST_LIBS)
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).lib)
 
-$(VIEWS)/$(DESIGN).%.lib: $(RESULTS)/5_fill.odb $(RESULTS)/6_final.%.spef $(SDC_FILE) flow/views.tcl
+$(VIEWS)/$(DESIGN).%.lib: $(RESULTS)/5_fill.odb $(RESULTS)/6_final.%.spef $(wildcard constraints/$(DESIGN).*.sdc) flow/views.tcl
 	@mkdir -p $(VIEWS)
 	$(call run_stage,VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" $(run_layout) flow/views.tcl,$@)
 
 handoff: views gds
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cd $(VIEWS) && sha256sum $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).*.lib $(DESIGN).*.spef $(DESIGN).*.sdc > MANIFEST
+	cat $(VIEWS)/MANIFEST
 
 # eco round on the routed database, against sign-off's own parasitics where they exist
 ECO_PARASITICS ?= $(BUILD_DIR)/signoff/$(DESIGN)/parasitics

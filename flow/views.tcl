@@ -36,6 +36,8 @@ write_timing_model -library_name ${design}_$corner $views/$design.$corner.lib
 if {[string match slow* $corner]} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   file copy -force $results/6_final.v $views/$design.v
-  file copy -force $results/6_final.sdc $views/$design.sdc
+  foreach sdc [glob constraints/$design.*.sdc] {
+    file copy -force $sdc $views/[file tail $sdc]
+  }
 }
 file copy -force $results/6_final.$corner.spef $views/$design.$corner.spef
