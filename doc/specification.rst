@@ -1001,9 +1001,12 @@ invariant in the interface specification. Its runs are selected by plusarg.
      - each reset alone in mid-traffic at its minimum length, together, and an
        access in the first cycle after each
    * - ``+test=histogram``
-     - back-to-back updates to one bin, a clear during updates, readout order
+     - back-to-back updates to one bin, a clear during updates, readout order,
+       and 256 matched pairs of channel C into one bin, which sets count bit 8
    * - ``+test=calibration``
-     - calibration average, reciprocal and bin mapping
+     - calibration average, reciprocal and bin mapping, and ROUND_TRIP writes
+       one core cycle apart around channel A calibration updates
    * - ``+test=registers``
      - THRESHOLD, CH_ENABLE, DEAD_TIME at and above its floor of 24, MIN_LAG
-       and MATCH_RATIO written between pulses
+       and MATCH_RATIO written between pulses, and a pulse matched at each of
+       the four phases of ``t0`` to the ring words

@@ -24,6 +24,7 @@ TAG_HIST = 0x41
 TAG_PROBE = 0x42
 TAG_PROBE_OR_ZERO = 0x44
 TAG_HIST_OR_ZERO = 0x45
+TAG_PROBE_EITHER = 0x46
 TAG_WINDOW = 0x50
 TAG_CUT = 0x51
 TAG_SEGMENT_END = 0xFE
@@ -247,7 +248,17 @@ def histogram():
                        Probe(time + step + 400, record=record, kind=0, or_zero=True)]
             time += step
             record += 1
-    return [(Segment("histogram", channels((16, 16, 16)), events, setup=setup, writes=writes, probes=probes), EXACT)]
+    return [(Segment("histogram", channels((16, 16, 16)), events, setup=setup, writes=writes, probes=probes), EXACT),
+            (long_count(), EXACT)]
+
+
+def long_count(pairs=256):
+    # one count bin of channel C carried to 256, one search per pair
+    period = -(-round(search_samples(LANES, 110) + 40) // 4) * 4
+    events = []
+    for number in range(pairs):
+        events += pair(300 + period * number, 2, 1100)
+    return Segment("count past 8 bits", channels(), events, setup=enable())
 
 
 def calibration():
@@ -269,7 +280,27 @@ def calibration():
                Probe(at(9700) + 400, m.IRQ_STATUS)]
     probes += [Probe(at(17800) + 200, m.RECIPROCAL + 2)]
     return [(Segment("calibration", channels(), events, setup=enable(extra=1 << 4, irq=m.IRQ_CAL),
-                     writes=writes, probes=probes), EXACT)]
+                     writes=writes, probes=probes), EXACT), (round_trip_race(), EXACT)]
+
+
+def round_trip_race(offsets=range(-9, 11)):
+    # The search behind each update starts on the queue sweep's 16-cycle round, so the writes step one core
+    # cycle at a time over more than a round. 4,508 samples is a whole number of rounds at the 8.696 ns that
+    # the simulators make of the core period, so every pulse meets the round at one phase.
+    lag = 1000
+    old, new = lag * 16 + 800, lag * 16 + 4000
+    period = 4508
+    events = pair(300, 0, lag)
+    writes = []
+    probes = []
+    for number, offset in enumerate(offsets, start=1):
+        time = 300 + period * number
+        events += pair(time, 0, lag)
+        writes += [Write(time + 1000, m.ROUND_TRIP, old), Write(offset, m.ROUND_TRIP, new, after_record=number)]
+        probes.append(Probe(time + period - 300, m.ROUND_TRIP, race_record=number, race_value=new))
+    writes.append(Write(300 + period * (len(offsets) + 1), m.ROUND_TRIP, 0x7FF0))
+    return Segment("round trip writes at the update", channels(), events, setup=enable(extra=1 << 4),
+                   writes=writes, probes=probes)
 
 
 def echo(time, channel, lag, amplitude=300):
@@ -304,7 +335,23 @@ def registers():
     best, ref = searches[(1, at(23000))]
     if best * 64 >= ref * 65:
         raise SystemExit("registers: the echo on channel B matches at MATCH_RATIO 65")
-    return [(segment, EXACT)]
+    return [(segment, EXACT), (alignment(), EXACT)]
+
+
+def alignment():
+    # one echo at each phase of t0 to the four-sample ring words, whatever the chip's sample count. The
+    # dispersed shape gives the first template sample weight in corr(0).
+    step = -(-round(search_samples(LANES, 110) + 400) // 4) * 4 + 1
+    events = []
+    for number in range(4):
+        events += [Event(300 + step * number, 2, -200, 1), Event(300 + step * number + 1200, 2, -200, 1)]
+    segment = Segment("echo at each alignment", channels(noise=(3, 3, 0)), events,
+                      setup=enable() + [Write(-1, m.MATCH_RATIO, 64)])
+    outcome = run_segment(LANES, segment, CORNERS[0])
+    for channel, t0, matched, _, best, ref in outcome.searched:
+        if not matched or best != ref:
+            raise SystemExit(f"registers: the echo at t0 {t0 - outcome.prefix} gives best {best} and ref {ref}")
+    return segment
 
 
 TESTS = {
@@ -330,8 +377,12 @@ def run_segment(lanes, segment, corner):
         work.length = last + 2 * m.LAGS + 6 * (chip.d.multiply_cycles + 110)
     relative = [w for w in work.writes if w.after_record >= 0]
     by_record = [p for p in work.probes if p.record >= 0]
-    if relative or by_record:
+    racing = [p for p in work.probes if p.race_record >= 0]
+    if relative or by_record or racing:
         first = chip.run(copy.deepcopy(work))
+        for probe in racing:
+            lag = m.split_record(first.records[probe.race_record])["lag"]
+            probe.either = (probe.race_value, m.calibrate(lag, probe.race_value))
         for probe in by_record:
             fields = m.split_record(first.records[probe.record])
             index = fields["bin"]
@@ -348,6 +399,9 @@ def run_segment(lanes, segment, corner):
             work.writes.append(Write(sample, write.address, write.data))
     outcome = chip.run(work)
     outcome.probe_list = sorted(work.probes, key=lambda p: p.time)
+    for probe, value in zip(outcome.probe_list, outcome.probes):
+        if probe.either and value not in probe.either:
+            raise SystemExit(f"{segment.name}: ROUND_TRIP reads {value} at {probe.time}, neither of {probe.either}")
     outcome.shift = shift
     outcome.prefix = work.prefix
     outcome.length = work.length
@@ -357,7 +411,8 @@ def run_segment(lanes, segment, corner):
 def signature(outcome):
     records = sorted((r >> 25, (r & 0x1FFFFFF) - outcome.prefix) for r in outcome.records)
     hist = (outcome.histograms.charge, outcome.histograms.count)
-    return records, outcome.registers, outcome.probes, hist
+    probes = [p.either if p.either else value for p, value in zip(outcome.probe_list, outcome.probes)]
+    return records, outcome.registers, probes, hist
 
 
 def check_timing(test, lanes, segment, kind):
@@ -405,6 +460,10 @@ def write_case(path, lanes, test, segments):
             for index, record in enumerate(outcome.records):
                 lines.append(entry(TAG_RECORD, index, record - outcome.prefix))
             for probe, value in zip(outcome.probe_list, outcome.probes):
+                if probe.either:
+                    other = probe.either[1] if value == probe.either[0] else probe.either[0]
+                    lines.append(entry(TAG_PROBE_EITHER, probe.time, (other << 48) | (probe.address << 32) | value))
+                    continue
                 tag = TAG_PROBE_OR_ZERO if probe.or_zero else TAG_PROBE
                 lines.append(entry(tag, probe.time, (probe.address << 32) | value))
             for address, value in sorted(outcome.registers.items()):

@@ -324,6 +324,11 @@ class Probe:
     kind: int = 1
     t_avg: int = None
     or_zero: bool = False
+    # a ROUND_TRIP read after a write that meets the calibration update of record race_record, which gives
+    # the written value or its calibration
+    race_record: int = -1
+    race_value: int = None
+    either: tuple = ()
 
 
 @dataclass

@@ -18,6 +18,7 @@ module pdl_tb;
   localparam int TAG_PROBE = 8'h42;
   localparam int TAG_PROBE_OR_ZERO = 8'h44;
   localparam int TAG_HIST_OR_ZERO = 8'h45;
+  localparam int TAG_PROBE_EITHER = 8'h46;
   localparam int TAG_WINDOW = 8'h50;
   localparam int TAG_CUT = 8'h51;
   localparam int TAG_SEGMENT_END = 8'hFE;
@@ -115,10 +116,12 @@ module pdl_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
     verbose = $test$plusargs("verbose");
     keep_going = $test$plusargs("keep_going");
-    #(watchdog_us * 1000.0);
+    // by default the segments' own length is allowed on top of the 3,000 us
+    #1.0;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us += 0.01 * case_samples;
+    #(watchdog_us * 1000.0 - 1.0);
     fail($sformatf("watchdog: no verdict after %0.0f us", watchdog_us));
   end
 
@@ -148,6 +151,7 @@ module pdl_tb;
   int case_d_keep = 0;
   int case_segments = 0;
   int segment_line [0:15];
+  longint case_samples = 0;
 
   function automatic logic [7:0] tag_of(input int line);
     return case_memory[line][95:88];
@@ -180,6 +184,7 @@ module pdl_tb;
         line++;
       end
       segment_line[segment] = line;
+      case_samples += longint'(payload_of(line)[63:48]) + longint'(payload_of(line)[31:0]);
       line++;
     end
   endtask
@@ -260,12 +265,13 @@ module pdl_tb;
           ch_seed[index] = payload_of(line)[47:32];
         end
         TAG_SETUP: setup_list.push_back(payload_of(line));
-        TAG_WRITE, TAG_PROBE, TAG_PROBE_OR_ZERO: begin
+        TAG_WRITE, TAG_PROBE, TAG_PROBE_OR_ZERO, TAG_PROBE_EITHER: begin
           // keep the actions in time order
           index = action_time.size();
           while (index > 0 && action_time[index - 1] > aux_of(line)) index--;
           action_time.insert(index, aux_of(line));
-          action_kind.insert(index, tag_of(line) == TAG_WRITE ? 0 : tag_of(line) == TAG_PROBE ? 1 : 2);
+          action_kind.insert(index, tag_of(line) == TAG_WRITE ? 0 : tag_of(line) == TAG_PROBE ? 1 :
+                                    tag_of(line) == TAG_PROBE_OR_ZERO ? 2 : 3);
           action_data.insert(index, payload_of(line));
         end
         TAG_RELATIVE: begin
@@ -534,11 +540,12 @@ module pdl_tb;
     return a[63:25] == b[63:25];
   endfunction
 
+  // the distance is taken on the whole time stamp, since a long segment passes 2^16 samples
   function automatic void check_absorbed(input logic [63:0] record);
-    logic [15:0] distance;
+    logic [24:0] distance;
     for (int i = received_record.size() - segment_records; i < received_record.size(); i++) begin
       if (received_record[i][63:62] == record[63:62]) begin
-        distance = 16'(record[24:0] - (received_record[i][24:0] + received_record[i][51:41]));
+        distance = record[24:0] - (received_record[i][24:0] + 25'(received_record[i][51:41]));
         if ($signed(distance) <= 8 && $signed(distance) >= -8)
           fail($sformatf("searched the reflection (%s) that the search of (%s) had matched", describe(record),
                          describe(received_record[i])));
@@ -674,10 +681,14 @@ module pdl_tb;
         spi_read(address, value);
         if (verbose) $display("register 0x%04h reads 0x%08h at sample %0d, model 0x%08h", address, value, action_time[i],
                               action_data[i][31:0]);
-        // a bin that a clear may or may not have reached before its update reads either way
-        if (value !== action_data[i][31:0] && !(action_kind[i] == 2 && value == 0))
+        // a bin that a clear may or may not have reached before its update reads either way, and so does
+        // ROUND_TRIP after a write that meets a calibration update
+        if (value !== action_data[i][31:0] && !(action_kind[i] == 2 && value == 0)
+            && !(action_kind[i] == 3 && value == 32'(action_data[i][63:48])))
           fail($sformatf("register 0x%04h reads 0x%08h at sample %0d, the model gives 0x%08h%s", address, value,
-                         action_time[i], action_data[i][31:0], action_kind[i] == 2 ? " or 0" : ""));
+                         action_time[i], action_data[i][31:0],
+                         action_kind[i] == 2 ? " or 0" :
+                         action_kind[i] == 3 ? $sformatf(" or 0x%08h", 32'(action_data[i][63:48])) : ""));
         if (address == IRQ_STATUS) check_irq_pin(value);
       end
     end
@@ -1061,8 +1072,12 @@ module pdl_tb;
     if (edges < 19 || edges > 21) fail($sformatf("report_clk gave %0d edges in 20 core_clk cycles with test_mode high", edges));
   endtask
 
+  // every segment starts from rst_n, as the model's do
   task automatic test_segments();
-    run_segment(0);
+    for (int segment = 0; segment < case_segments; segment++) begin
+      if (segment > 0) pulse_reset(200.0);
+      run_segment(segment);
+    end
   endtask
 
   task automatic test_workload();
