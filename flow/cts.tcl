@@ -29,24 +29,6 @@ set skew_target 0.1
 set cts_options {}
 source $::env(CTS_HOOK)
 
-# sram clocks
-# every macro's read data is captured by registers of the same tree, and a macro clocked after them
-# loses its lead straight off a read path of 6.3 to 6.9 ns. Balanced with the registers, ten macros
-# came out up to 0.16 ns late once routed, so their clock pins get a latency goal 0.15 ns early,
-# which the tree builds as skew (tools hook)
-set sram_lead 0.15
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {[string match *_CLK $name] && ![string match *BIST* $name] && [$iterm getNet] ne "NULL"} {
-      set_clock_latency -clock core_clk -$sram_lead [get_pins "[$inst getName]/$name"]
-    }
-  }
-}
-
 # only the trunk gets a non-default rule, below
 clock_tree_synthesis -sink_clustering_size $cluster_size -apply_ndr none {*}$cts_options
 

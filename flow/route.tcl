@@ -91,10 +91,11 @@ detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose
 puts $report "detailed_route_s [expr {[clock seconds] - $start}]"
 
 # sram clocks
-# the tree builds each macro clock ahead of its capture flops (see the clock tree stage). Routing
-# can still eat a lead, so a macro that comes out less than 30 ps ahead moves to a nearby tree net
-# with room under the fanout limit, within the span of the other registers; a macro that finds no
-# such net is reported and keeps its place
+# the tree builder balances the macros on their own insertion delay, and once routed several were
+# clocked up to 100 ps after the flops that register their read data. Buffers ahead of those flops
+# pushed the latest register out and the skew over 0.6 ns, so clock pins only move between nearby
+# tree nets with room under the fanout limit, within the span of the other registers; a macro that
+# finds no such net is reported and keeps its place
 proc capture_clock_pins {inst} {
   set nets [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
   set found {}
