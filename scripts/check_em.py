@@ -77,14 +77,14 @@ def index_net(net, design, tech):
         if wire["layer"] not in tech.layers:
             raise LayoutError(f"{net.name}: wire on unknown layer {wire['layer']}")
         box = layout_files.rectangle(wire)
-        wires.add(wire["layer"], box, box)
+        wires.add(wire["layer"], box, wire.get("shape") or "")
     for via in net.vias:
         x, y = via["at"]
         boxes = []
         for layer, box in via_boxes(via["via"], design, tech):
             if layer in tech.layers and tech.layers[layer].kind == "ROUTING":
                 placed = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
-                wires.add(layer, placed, placed)
+                wires.add(layer, placed, "VIA")
                 boxes.append(placed)
         outline = (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes),
                    max(box[3] for box in boxes)) if boxes else (x, y, x, y)
@@ -132,25 +132,28 @@ def check_net(name, rows, design, tech, instances, scale, results, problems):
             layer = tech.layers[first[0]]
             if start == end:
                 continue
-            ends = [other for other, _ in wires.at(layer.name, end)]
-            holding = [box for box, _ in wires.at(layer.name, start) if box in ends]
+            ends = {other for other, _ in wires.at(layer.name, end)}
+            holding = [(box, shape) for box, shape in wires.at(layer.name, start) if box in ends]
             if start[1] == end[1]:
-                width = max((box[3] - box[1] for box in holding), default=0.0)
+                width, box, shape = max(((box[3] - box[1], box, shape) for box, shape in holding), default=(0.0, None, ""))
             elif start[0] == end[0]:
-                width = max((box[2] - box[0] for box in holding), default=0.0)
+                width, box, shape = max(((box[2] - box[0], box, shape) for box, shape in holding), default=(0.0, None, ""))
             else:
-                width = max((min(box[2] - box[0], box[3] - box[1]) for box in holding), default=0.0)
+                width, box, shape = max(((min(box[2] - box[0], box[3] - box[1]), box, shape) for box, shape in holding),
+                                        default=(0.0, None, ""))
             if width <= 0 and instances.at("cells", start) and instances.at("cells", end):
                 skipped += 1
+                record_skipped(results, layer.name, current * scale * 1e3, middle, name)
                 continue
             if width <= 0:
                 # across two abutting shapes: take the narrower side of each shape under the middle
-                width = max((min(box[2] - box[0], box[3] - box[1]) for box, _ in wires.at(layer.name, middle)), default=0.0)
+                width, box, shape = max(((min(box[2] - box[0], box[3] - box[1]), box, shape) for box, shape in wires.at(layer.name, middle)),
+                                        default=(0.0, None, ""))
             if width <= 0:
                 problems.append(f"{name}: {layer.name} segment ({start[0]:g}, {start[1]:g}) to ({end[0]:g}, {end[1]:g}) lies on no supply wire of the DEF")
                 continue
             limit = density_limit(layer, width) * width
-            record(results, layer.name, current * scale * 1e3, limit, f"{width:g} um", middle, name)
+            record(results, layer.name, current * scale * 1e3, limit, f"{width:g} um", middle, name, shape, box)
             continue
 
         cuts = tech.cut_between(first[0], second[0])
@@ -172,6 +175,7 @@ def check_net(name, rows, design, tech, instances, scale, results, problems):
             if not found:
                 if instances.at("cells", start) or instances.at("cells", end):
                     skipped += 1
+                    record_skipped(results, cut, current * scale * 1e3, middle, name)
                     continue
                 problems.append(f"{name}: no {cut} via at ({start[0]:g}, {start[1]:g})")
                 continue
@@ -180,17 +184,24 @@ def check_net(name, rows, design, tech, instances, scale, results, problems):
     for via in placed_vias:
         if via["current"] is not None:
             limit = density_limit(tech.layers[via["cut"]], via["cuts"]) * via["cuts"]
-            record(results, via["cut"], via["current"] * scale * 1e3, limit, f"{via['cuts']} cuts", via["at"], name)
+            record(results, via["cut"], via["current"] * scale * 1e3, limit, f"{via['cuts']} cuts", via["at"], name, "CUT")
     return skipped
 
 
-def record(results, layer, amps, limit, size, point, net):
+def record(results, layer, amps, limit, size, point, net, shape="", box=None):
     entry = results.setdefault(layer, {"items": 0, "worst": None, "over": 0})
     entry["items"] += 1
     use = amps / limit
     if entry["worst"] is None or use > entry["worst"][0]:
         entry["worst"] = (use, amps, limit, size, point, net)
     entry["over"] += use > results["cap"]
+    if "_items" in results:
+        results["_items"].append((layer, shape, box, amps, limit, size, point, net))
+
+
+def record_skipped(results, layer, amps, point, net):
+    if "_items" in results:
+        results["_items"].append((layer, "SKIPPED", None, amps, None, "", point, net))
 
 
 def instance_grid(design, tech):
