@@ -53,6 +53,11 @@ def cases(out):
         ("scan_shift", "dead_enable", [PYTHON, "scripts/scan_shift.py", "--netlist", str(scan / "dead_enable.v"), "--out", str(out / "scan_dead")], False, "chain 2: cycle"),
         ("scan_shift", "broken_chain", [PYTHON, "scripts/scan_shift.py", "--netlist", str(scan / "broken_chain.v"), "--out", str(out / "scan_broken")], False, "reaches 0 scan inputs"),
 
+        ("pinout", "missing", [PYTHON, "scripts/pinout.py", "--def", str(CASES / "absent.def"), "--netlist", str(CASES / "absent.v")],
+         False, "cannot run"),
+        ("power_em_report", "missing", [PYTHON, "scripts/power_em_report.py", str(out / "no_signoff_run"), "--def", str(CASES / "absent.def")],
+         False, "cannot run"),
+
         ("reset_sim", "rtl", [PYTHON, "scripts/reset_sim.py", "--rtl", str(reset / "chip_rtl.sv"), "--out", str(out / "reset_rtl")], True, "RESET PASS"),
         ("reset_sim", "unreset_valid_rtl", [PYTHON, "scripts/reset_sim.py", "--rtl", str(reset / "unreset_valid_rtl.sv"), "--out", str(out / "reset_rtl_bad")], False, "report_valid x"),
         ("reset_sim", "netlist", [PYTHON, "scripts/reset_sim.py", "--netlist", str(reset / "chip_netlist.v"), "--out", str(out / "reset_netlist")], True, "RESET PASS"),
