@@ -76,3 +76,30 @@ Runs
      - 0
      - 844,376
      - r07_fill.rst
+   * - 08
+     - make signoff from a clean checkout (commit 164fb0a)
+     - +0.632 (sign-off)
+     - 0.000
+     - +0.068 (shift, fast)
+     - 0
+     - 0
+     - 844,376
+     - r08_clean_signoff.rst
+   * - 09
+     - SRAM clock order, three attempts; attempt 1 through a whole sign-off (commit b880ba0)
+     - +0.715 (attempt 1, sign-off)
+     - 0.000
+     - +0.073 (attempt 1)
+     - 0
+     - 0
+     - 845,657 (attempt 1)
+     - r09_sram_clocks.rst
+   * - 10
+     - release 1.0: make signoff, make handoff and the release run from a clean checkout (commit 39a83a4)
+     - +0.632 (sign-off)
+     - 0.000
+     - +0.068 (shift, fast)
+     - 0
+     - 0
+     - 844,376
+     - r10_release.rst
