@@ -45,7 +45,7 @@ export RTL_SOURCES
 include tools/tools.mk
 include flow/backend.mk
 
-.PHONY: all synth floorplan pdn place picture signoff checks clean FORCE
+.PHONY: all synth floorplan pdn spares place picture signoff checks clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.v
@@ -90,8 +90,18 @@ $(RESULTS)/3_pdn.sha256: $(RESULTS)/2_floorplan.odb flow/settings.tcl flow/pdn.t
 $(RESULTS)/3_pdn.odb $(RESULTS)/3_pdn.def &: $(RESULTS)/3_pdn.sha256
 	$(call run_stage,$(run_layout) flow/pdn.tcl,$(RESULTS)/3_pdn.odb $(RESULTS)/3_pdn.def)
 
+spares: $(RESULTS)/3_spares.odb
+
+$(RESULTS)/3_spares.sha256: stamp_settings = $(CELL_LEFS)
+$(RESULTS)/3_spares.sha256: $(RESULTS)/3_pdn.odb $(RESULTS)/3_pdn.def flow/settings.tcl flow/spares.tcl \
+    flow/spare_sites.py FORCE
+	$(content_stamp)
+
+$(RESULTS)/3_spares.odb $(RESULTS)/3_spares.def &: $(RESULTS)/3_spares.sha256
+	$(call run_stage,$(run_layout) flow/spares.tcl,$(RESULTS)/3_spares.odb $(RESULTS)/3_spares.def)
+
 $(RESULTS)/4_place.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS)
-$(RESULTS)/4_place.sha256: $(RESULTS)/3_pdn.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl \
+$(RESULTS)/4_place.sha256: $(RESULTS)/3_spares.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl \
     flow/scan_stitch.tcl flow/scan_enable_tree.tcl FORCE
 	$(content_stamp)
 

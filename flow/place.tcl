@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 read_libraries
-read_db $results/3_pdn.odb
+read_db $results/3_spares.odb
 read_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers

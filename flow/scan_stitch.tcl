@@ -37,7 +37,7 @@ set strip_count [expr {4 * $scan_chains}]
 set strip_height [expr {double([$die dy]) / $strip_count}]
 set keyed {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} {
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

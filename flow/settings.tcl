@@ -149,6 +149,22 @@ set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set macro_strap_offset 5.0
 
+# spare cells
+# islands on a staggered grid over the rows, each three rows high; a group is a tie cell and the
+# cells whose inputs it holds low, at most eight pins, and a row of the island is a list of groups
+set spare_prefix spare_
+set spare_pitch 250.0
+set spare_offset {100.0 80.0}
+set spare_snap 30.0
+set spare_reach 145.0
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_island_rows {
+  {{sg13g2_sdfrbpq_1 sg13g2_slgcp_1}}
+  {{sg13g2_sdfrbpq_1 sg13g2_mux2_1} {sg13g2_inv_1 sg13g2_inv_1 sg13g2_o21ai_1}}
+  {{sg13g2_xor2_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nand2_1} {sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1}}
+}
+
 # placement
 set routing_layers Metal2-Metal5
 set place_density 0.60

@@ -50,6 +50,7 @@ SUPPLY_PADS_PER_SIDE = {
 NOT_PLACED_CELLS = re.compile(r"sg13g2_(fill|decap)_")
 PASS_THROUGH_CELLS = re.compile(r"sg13g2_(buf|dlygate|inv)_")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
+SPARE_PREFIX = "spare_"
 PLAIN_FLOP = re.compile(r"sg13g2_df")
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"(sync|reset)[^/]*\.stage1\b")
 
@@ -590,9 +591,13 @@ def check_scan(design, settings, report):
     ends += [f"{port} starts {starts.count(port)} chains" for port in SCAN_INS if starts.count(port) > 1]
     report.item("scan", "ports", not ends, "chain k runs from its scan-in to report_data[k]" if not ends else "; ".join(ends[:4]))
     chained = {flop for chain in chains.values() for flop in chain["flops"]}
-    outside = sorted(set(flops) - chained)
-    report.item("scan", "coverage", not outside, f"{len(chained)} of {len(flops)} scan flops in chains"
+    spares = {flop for flop in flops if flop.startswith(SPARE_PREFIX)}
+    outside = sorted(set(flops) - chained - spares)
+    report.item("scan", "coverage", not outside, f"{len(chained)} of {len(flops) - len(spares)} scan flops in chains"
                 + (f"; outside: {', '.join(outside[:3])}" if outside else ""))
+    spares_chained = sorted(spares & chained)
+    report.item("scan", "spares", not spares_chained, f"none of {len(spares)} spare flops in a chain" if not spares_chained
+                else f"spare flops in chains: {', '.join(spares_chained[:3])}")
     synchronizers = [chain["flops"][-1] for chain in chains.values() if SYNCHRONIZER_FIRST_STAGE.search(chain["flops"][-1])]
     report.item("scan", "last_flops", not synchronizers, "no chain ends on a synchronizer's first stage" if not synchronizers
                 else f"chains end on {', '.join(synchronizers)}")
