@@ -25,6 +25,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock transition
+# 0.35 ns at every pin of the clock networks; the board pins of the forwarded report clock are the
+# pad's own, held to its tables instead
+set_max_transition 0.35 -clock_path [all_clocks]
+
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
