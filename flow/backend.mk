@@ -110,3 +110,10 @@ $(RESULTS)/7_eco.sha256: $(RESULTS)/5_fill.odb $(SDC_FILE) flow/settings.tcl flo
 
 $(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def &: $(RESULTS)/7_eco.sha256
 	$(call run_stage,$(run_layout) flow/eco.tcl,$(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def)
+
+# the Activ and GatPoly fill must not change when only the routing does, with a removed group of cells as control
+.PHONY: base_fill_test
+base_fill_test: $(RESULTS)/6_final.def
+	python3 scripts/test_base_fill.py $(RESULTS)/6_final.def --top $(DESIGN) --map $(LAYER_MAP) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --out $(RESULTS)/base_fill_test

@@ -84,6 +84,25 @@ def die_area(def_file):
     raise RuntimeError(f"{def_file}: no DIEAREA ahead of the components")
 
 
+def placed_masters(def_file):
+    counts = {}
+    inside, statement = False, []
+    with open(def_file) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields[:1] == ["COMPONENTS"]:
+                inside = True
+            elif fields[:2] == ["END", "COMPONENTS"]:
+                return counts
+            elif inside and fields:
+                statement += fields
+                if statement[-1].endswith(";"):
+                    if statement[0] == "-" and any(status in statement for status in ("PLACED", "FIXED", "COVER")):
+                        counts[statement[2]] = counts.get(statement[2], 0) + 1
+                    statement = []
+    raise RuntimeError(f"{def_file}: no COMPONENTS section with its END")
+
+
 def corner_picture(gds, picture, die, size):
     view = lay.LayoutView()
     view.load_layout(str(gds))
@@ -101,29 +120,22 @@ def fill_area(layout, top):
     return seal.merged().holes().sized(-round(SEAL_SPACE / dbu))
 
 
-def fill_only_cells(layout):
-    # a cell counts as fill when all its shapes are on the filler datatype
-    result = set()
-    for index in layout.each_cell_bottom_up():
-        cell = layout.cell(index)
-        used = [layout.get_info(layer) for layer in layout.layer_indexes() if not cell.bbox(layer).empty()]
-        if used and all(info.datatype == FILLER_DATATYPE for info in used):
-            result.add(index)
-    return result
-
-
-def activ_poly_fill(layout, top):
+def activ_poly_fill(layout, top, masters):
     dbu = layout.dbu
-    fill_cells = fill_only_cells(layout)
-    edge_seal = layout.layer(*EDGE_SEAL)
+    # the keep-out is taken from the instances of the DEF's placed masters alone, so that a change in
+    # the metals only (routing, vias, pins, metal fill) leaves this fill exactly as it is
     outlines = db.Region()
+    found = {}
     for instance in top.each_inst():
-        cell = instance.cell
-        if instance.cell_index in fill_cells or cell.name.startswith("VIA_") or not cell.bbox(edge_seal).empty():
-            continue
-        outlines.insert(instance.bbox())
+        name = instance.cell.name
+        if name in masters:
+            outlines.insert(instance.bbox())
+            found[name] = found.get(name, 0) + instance.size()
+    if found != masters:
+        differ = sorted(name for name in masters if found.get(name, 0) != masters[name])
+        raise RuntimeError(f"the layout and the DEF's components disagree on the count of {len(differ)} masters, first {differ[:5]}")
 
-    # every instance outline is a keep-out, so only the seal ring is left to space from
+    # every component outline is a keep-out, so only the seal ring is left to space from
     area = fill_area(layout, top) - outlines.sized(round(OUTLINE_SPACE / dbu))
 
     tile = layout.create_cell(f"{top.name}_ACTIV_POLY_FILL")
@@ -217,6 +229,13 @@ def kit_script(script, arguments, log, files=()):
         subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT, check=True)
 
 
+def seal_ring(merged, sealed, die, log):
+    # the ring is drawn from the die's corner to its full width, so its outer edge is the die edge
+    kit_script("sealring.py", [("width", f"{die.width():.3f}"), ("height", f"{die.height():.3f}"),
+                               ("offset_x", f"{die.left:.3f}"), ("offset_y", f"{die.bottom:.3f}"),
+                               ("input", merged), ("output", sealed)], log)
+
+
 def main():
     parser = argparse.ArgumentParser(description="stream the routed DEF with its cells, seal ring and fill")
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
@@ -243,11 +262,8 @@ def main():
     lines.append(f"die_um {die.left:.3f} {die.bottom:.3f} {die.right:.3f} {die.top:.3f}")
 
     # seal ring
-    # the ring is drawn from the die's corner to its full width, so its outer edge is the die edge
     start = time.time()
-    kit_script("sealring.py", [("width", f"{die.width():.3f}"), ("height", f"{die.height():.3f}"),
-                               ("offset_x", f"{die.left:.3f}"), ("offset_y", f"{die.bottom:.3f}"),
-                               ("input", merged), ("output", sealed)], folder / "6_seal_ring.log")
+    seal_ring(merged, sealed, die, folder / "6_seal_ring.log")
     lines.append(f"seal_ring_s {time.time() - start:.0f}")
 
     # metal fill
@@ -261,15 +277,17 @@ def main():
     start = time.time()
     layout = db.Layout()
     layout.read(str(filled))
-    area, activ, poly = activ_poly_fill(layout, layout.top_cell())
+    area, activ, poly = activ_poly_fill(layout, layout.top_cell(), placed_masters(args.def_file))
     lines.append(f"feol_fill_s {time.time() - start:.0f}")
 
     # second metal fill
     start = time.time()
     added = metal_fill(layout, layout.top_cell(), args.threads)
     lines.append(f"metal_fill_s {time.time() - start:.0f}")
+    # no dates in the stream, so that a release rebuilt from its commit gives the same bytes
     options = db.SaveLayoutOptions()
     options.write_context_info = False
+    options.gds2_write_timestamps = False
     layout.write(str(args.output), options)
     lines.append(f"feol_fill_area_um2 {area:.0f}")
     lines.append(f"activ_fill_um2 {activ:.0f} ({100 * activ / die.area():.1f} % of the die)")
