@@ -24,11 +24,12 @@ step() {
 
 step function signoff run "$config" --only lock,design,bench,mutants,coverage -j 8
 step place make place
+step base_fill python3 scripts/test_base_fill.py "$placed" --out build/pdl_chip/base_fill_test_place
 step equivalence make lec
 step early signoff run "$config" --early "$placed"
 step floorplan python3 scripts/check_floorplan.py "$placed" --settings flow/settings.tcl --pending signoff/pending
 step floorplan_cases python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
-step check_cases python3 scripts/test_checks.py --out build/checks/cases
+step check_cases python3 scripts/test_checks.py --out build/checks/cases --placed "$placed"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

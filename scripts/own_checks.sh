@@ -26,8 +26,10 @@ check scan_shift python3 scripts/scan_shift.py --netlist $results/6_final.v --ou
 check reset_rtl python3 scripts/reset_sim.py --design design.json --out $out/reset_rtl
 check reset_netlist python3 scripts/reset_sim.py --netlist $results/6_final.v --out $out/reset_netlist
 check utilization python3 scripts/check_utilization.py $results/6_final.def --band 47 62
+check spares python3 scripts/check_spares.py $results/6_final.def
 check clock python3 scripts/check_clock.py --def $results/6_final.def --signoff-dir $signed --out $out/clock
 check clock_trunk python3 scripts/check_clock_trunk.py $results/6_final.def
+check sram_read_paths python3 scripts/report_sram_paths.py --def $results/6_final.def --signoff-dir $signed --out $out/sram_paths
 check capture_hold python3 scripts/check_capture_hold.py --def $results/6_final.def --signoff-dir $signed --out $out/capture
 check current_density python3 scripts/check_em.py --ir $signed/ir --def $results/6_final.def --table $out/current_density.txt
 check tm2_spacing python3 scripts/check_tm2_spacing.py $results/6_final.gds
