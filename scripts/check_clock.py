@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import subprocess
 import sys
@@ -19,7 +20,7 @@ SRAM_CORNER = {"slow_1p08V_125C": "slow_1p08V_125C", "typ_1p20V_25C": "typ_1p20V
 
 
 def load_config(path):
-    merged = {"mode": [], "corner": [], "macro": [], "files": {}}
+    merged = {"mode": [], "corner": [], "macro": [], "files": {}, "board_pins": []}
     seen = set()
 
     def take(file):
@@ -32,6 +33,8 @@ def load_config(path):
             take(Path(included))
         for key in ("mode", "corner", "macro"):
             merged[key] += data.get(key, [])
+        for entry in data.get("timing", {}).get("macro_pin", []):
+            merged["board_pins"] += entry.get("name", [])
         merged["files"].update(data.get("files", {}))
         merged.setdefault("name", data.get("name"))
     take(Path(path))
@@ -89,7 +92,7 @@ def session(mode, corner, args, config, lefs, def_file, log_folder):
     text = log.read_text(errors="replace")
     if result.returncode or "CLOCK_CHECK_DONE" not in text:
         raise RuntimeError(f"{mode['name']} {corner}: the timing session failed (exit {result.returncode}); see {log}")
-    sinks, slews, limits = [], [], {}
+    sinks, slews, board_slews, limits = [], [], [], {}
     for line in text.splitlines():
         fields = line.split()
         if not fields:
@@ -97,12 +100,17 @@ def session(mode, corner, args, config, lefs, def_file, log_folder):
         if fields[0] == "CLOCK_CHECK_SINK":
             sinks.append((fields[1], float(fields[2]), float(fields[3])))
         elif fields[0] == "CLOCK_CHECK_SLEW":
-            slews.append((fields[1], float(fields[2]), float(fields[3])))
+            # the board side of an output pad and its bond pad is held to the pad's tables, as in
+            # sign-off, where the configuration lists the pad pin
+            board = fields[4].startswith("bondpad") or any(fnmatch.fnmatchcase(fields[1].replace("\\", ""), pattern)
+                                                            for pattern in config.get("board_pins", []))
+            (board_slews if board else slews).append((fields[1], float(fields[2]), float(fields[3])))
         elif fields[0] == "CLOCK_CHECK_LIMIT":
             limits[fields[1]] = float(fields[2])
     if not sinks:
         raise RuntimeError(f"{mode['name']} {corner}: {args.clock} reaches no register or macro clock pin; see {log}")
-    return {"mode": mode["name"], "corner": corner, "sinks": sinks, "slews": slews, "limits": limits, "log": log}
+    return {"mode": mode["name"], "corner": corner, "sinks": sinks, "slews": slews, "board_slews": board_slews,
+            "limits": limits, "log": log}
 
 
 def main():
@@ -162,6 +170,10 @@ def main():
                 failures.append(f"{where}: slew {slew:.3f} ns at {pin} over {limit:g} ns")
         if not result["limits"]:
             print(f"  {where}: the constraints set no clock-path transition limit")
+        if result["board_slews"]:
+            pin, slew, _ = max(result["board_slews"], key=lambda entry: entry[1])
+            print(f"  {where}: {len(result['board_slews'])} board-side pad pins held to the pad's tables, not judged "
+                  f"(worst {slew:.3f} ns at {pin})")
     for failure in failures[:30]:
         print(f"error: {failure}")
     if len(failures) > 30:

@@ -81,7 +81,8 @@ if {[dict size $clock_slew_limits]} {
             if {[dict exists $clock_slew_limits $clock]} { lappend limit [dict get $clock_slew_limits $clock] }
         }
         if {![llength $limit]} continue
-        puts "CLOCK_CHECK_SLEW [get_full_name $pin] [get_property $pin slew_max] [tcl::mathfunc::min {*}$limit]"
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        puts "CLOCK_CHECK_SLEW [get_full_name $pin] [get_property $pin slew_max] [tcl::mathfunc::min {*}$limit] $cell"
     }
 }
 puts "CLOCK_CHECK_DONE"
