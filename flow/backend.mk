@@ -7,9 +7,10 @@ TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 CTS_HOOK ?= tools/cts_hook.tcl
 ROUTE_HOOK ?= tools/route_hook.tcl
+ROUTE_LAYERS_HOOK ?= tools/route_layers_hook.tcl
 FINISH_HOOK ?= tools/finish_hook.tcl
 
-export FAST_LIBS TYP_LIBS CTS_HOOK ROUTE_HOOK FINISH_HOOK
+export FAST_LIBS TYP_LIBS CTS_HOOK ROUTE_HOOK ROUTE_LAYERS_HOOK FINISH_HOOK
 
 .PHONY: cts test_hold route finish gds views eco handoff
 cts: $(RESULTS)/5_cts.odb
@@ -34,7 +35,7 @@ $(RESULTS)/5_test_hold.odb $(RESULTS)/5_test_hold.def &: $(RESULTS)/5_test_hold.
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(THREADS)
-$(RESULTS)/5_route.sha256: $(RESULTS)/5_test_hold.odb $(SDC_FILE) flow/settings.tcl flow/route.tcl $(ROUTE_HOOK) FORCE
+$(RESULTS)/5_route.sha256: $(RESULTS)/5_test_hold.odb $(SDC_FILE) flow/settings.tcl flow/route.tcl $(ROUTE_HOOK) $(ROUTE_LAYERS_HOOK) FORCE
 	$(content_stamp)
 
 $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(RESULTS)/5_route.sha256

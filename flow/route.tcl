@@ -28,6 +28,7 @@ proc worst_slack_ns {corner kind} {
 # Clock nets above the leaves keep to Metal4 and Metal5, whose lower resistance took the routed
 # skew of core_clk from 0.64 to 0.58 ns.
 set_routing_layers -signal $routing_layers -clock Metal4-Metal5
+source $::env(ROUTE_LAYERS_HOOK)
 
 # Metal2 and Metal3 carry most pin access and keep the most room in reserve; at 0.65 and 0.5 the
 # strip between the west pads and the channel C ring buffers was left one track over on 107 edges
