@@ -116,10 +116,10 @@ $(RESULTS)/%.png: $(RESULTS)/%.def flow/image.tcl
 	  > $(LOGS)/$*_image.log 2>&1
 
 # the sign-off command, then the project's own checks on what it does not measure; both run even
-# when the first fails, and make fails if either did
+# when the first fails, and make fails if either did (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff: gds finish
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	exit $$status
 

@@ -694,7 +694,13 @@ The macros take 1.668 mm2. Each wrapper ties ``*_BIST_EN`` low and ``*_DLY``
 high and registers the macro output directly, with no logic before the flop.
 The slow-corner clock-to-output is 6.3 to 6.9 ns for the 512-word macros and 5.0
 to 5.5 ns for the 64x64, against a period of 8.695 ns, so every read costs two
-cycles and a macro's clock must not arrive later than its capture flops'. Input
+cycles. Each read path is timed with its macro's clock arrival as built, and
+must keep positive setup slack at the slow corner with every extracted
+capacitance raised by 20%, which stands for the load of the metal fill. A macro
+may be clocked after its capture flops where that holds. The clock tree
+balances the macro clock pins with the registers, and a rule that every macro
+lead its capture flops would only repeat the timed read path, at the cost of the
+skew limit. Input
 hold into the macros is up to 1.4 ns at the slow corner, so their address and
 data pins need hold buffering. The kit's fast SRAM Liberty is characterized at
 -55 C rather than -40 C, and fast-corner figures at the macros rest on it.
@@ -812,10 +818,22 @@ Clock structure
 ``core_clk`` enters at the east pad, far from the west-edge macros. Its trunk,
 from the pad to the first branching buffers, is routed on double-width,
 double-spaced wiring. The tree must reach every sink within 3.5 ns of the pad at
-the slow corner, with at most 0.6 ns of skew, and no macro's clock may arrive
-later than the clock of the flops that capture its output. The insertion was
-estimated at 2.3 to 3.0 ns in review, and the routed figure comes from the
-clock-tree run.
+the slow corner, with at most 0.6 ns of skew. The macro clock pins are balanced
+with the registers, and the SRAM read paths are timed as built (see Memories).
+
+Every clock network is limited to a transition of 0.35 ns in every mode, set by
+``set_max_transition -clock_path`` in the constraints and so judged at every
+corner. The limit is 4% of the ``core_clk`` period. It keeps the clock edges
+within the range where the cells' clock-to-output and setup tables are dense,
+and keeps a slow edge from adding its delay spread across corners to the skew.
+It lies above the 0.27 ns that the board's driver gives at the clock pads at the
+slow corner, which the chip cannot change, and leaves room over the 0.21 ns of
+the tree as built in release 1.0. The tree's leaves aim at 92.5 ps at the
+registers, the pace of the cell libraries, well inside the limit. A tree whose
+leaves aimed at the limit itself (185 ps) drew 2.8 mW more clock power at the
+workload, from the slower edges at the register clock pins. The board-side pins
+of the output pads, including that of the forwarded ``report_clk``, drive 10 pF
+and are held to the pads' own delay tables instead.
 
 Clock gates (``sg13g2_slgcp_1``) gate the correlator lanes and window (enabled
 while searching), the descriptor registers of each template capture, each
@@ -880,6 +898,17 @@ Budgets
    * - clock trunk
      - double width, double spacing from pad to first branching buffers
      - project script on the routed design
+   * - clock transition
+     - 0.35 ns on every clock network pin, every mode and corner
+     - sign-off electrical check and project script on the routed design
+   * - SRAM read paths
+     - positive setup slack at the slow corner with every extracted
+       capacitance raised by 20%
+     - project script on the sign-off parasitics
+   * - spare cells
+     - 1% to 3% of the logic cell area, every row position within 150 um of
+       an island
+     - project script on the final DEF
    * - cells
      - 32,000 planned, 64,000 ceiling
      - sign-off size
@@ -956,6 +985,96 @@ nor ``shift`` checks their hold. A project timing check therefore times capture
 at every corner, with every domain on ``core_clk`` at 25 MHz and without the
 asynchronous exceptions, and its hold violations are repaired. The check is
 written with the layout flow.
+
+
+Spare cells
+===========
+
+From release 1.1 the base layers carry spare cells, so that a functional change
+after tape-out can be made in the metal layers alone. The spares stand in
+islands of three rows, 30.72 um wide, spread over the standard-cell rows of the
+L. Every row position lies within 150 um of an island, so that a new gate
+anywhere in the logic is reached by a short wire, and the islands take 1% to 3%
+of the logic cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use in an ECO
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, or a pair as a short delay
+   * - ``sg13g2_nand2_1``
+     - 2
+     - any two-input function together with the inverters
+   * - ``sg13g2_nor2_1``
+     - 2
+     - the same, with the other polarity
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - an enable or set term on a register's input in one cell
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - the same for a clear or qualify term
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or parity bit, three simple gates otherwise
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or the hold path of a register
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - a hold delay, and a driver for a wire across the core
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register, of the type of every register in the design, so that it
+       resets and times like its neighbours
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - a clock gate for a new enabled register
+   * - ``sg13g2_tielo``
+     - 5
+     - holds the inputs above low, at most eight pins each (the Liberty fanout
+       limit)
+
+An island is 306.6 um2. Every input is held low by a tie cell of its own
+island, clock pins included, and every output is left open. ``RESET_B`` low
+keeps the spare registers at 0 and ``GATE`` low keeps the clock gate shut, so
+no spare toggles. A change connects a spare by moving its inputs from the tie
+net to the new logic.
+
+The islands stand on a staggered grid with a pitch of 250 um along a grid row
+and 216.5 um between grid rows, alternate rows shifted by half a pitch. A grid
+point takes an island where a free block of three rows lies within 30 um of it,
+and is dropped where it falls on a macro, a halo or the notch. The grid leaves
+rows farther than 145 um from an island in the channels between the ring-buffer
+pairs and in the strips beside the macros and along the core's edge, and those
+rows get an island each where it covers most of them.
+
+The flow adds the spares after the power grid and before placement, as cells of
+the layout database, not of the RTL. They are named ``spare_NNN_cellKK`` and
+``spare_NNN_tieK`` for island ``NNN``, and their tie nets ``spare_NNN_lowK``.
+They are placed as fixed and marked don't-touch, so placement, the clock tree,
+timing repair, the tie-cell repair and the ECO stage neither move nor remove
+them. The scan stitch skips them, so no spare is in a chain. A project check
+reads the final DEF and reports the islands, the spares by type, their share of
+the logic cell area (every standard cell but the spares and fillers) and the
+largest distance from a row position to an island, and fails when an island
+lacks a kind of cell, an input is not tied within its island, a spare output is
+connected or a spare is not fixed.
+
+The synthesized netlist has no spares, and the layout netlist has them. They
+drive nothing, so the equivalence checks of the layout against the synthesized
+netlist and against the RTL have nothing of them to compare, and sign-off's
+structure check passes them with no entry. The gate-level simulation starts
+them in reset, where they stay.
+
+The Activ and GatPoly fill is drawn from the placed cells, macros and pads and
+the seal ring alone, never from routing, so a change in the metal layers leaves
+it as it is.
 
 
 Verification
