@@ -830,8 +830,10 @@ It lies above the 0.27 ns that the board's driver gives at the clock pads at the
 slow corner, which the chip cannot change, and leaves room over the 0.21 ns of
 the tree as built in release 1.0. The tree's leaves aim at 92.5 ps at the
 registers, the pace of the cell libraries, well inside the limit. A tree whose
-leaves aimed at the limit itself (185 ps) drew 2.8 mW more clock power at the
-workload, from the slower edges at the register clock pins. The board-side pins
+leaves aimed at the limit itself (185 ps) drew 4.8 mW less clock power at the
+workload, but halved the hold margin in ``shift`` at the fast corner (+0.028
+against +0.054 ns) and took the register clock pins to 110 ps at the typical
+corner, near sign-off's limit of 150 ps. The board-side pins
 of the output pads, including that of the forwarded ``report_clk``, drive 10 pF
 and are held to the pads' own delay tables instead.
 

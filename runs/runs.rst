@@ -103,3 +103,30 @@ Runs
      - 0
      - 844,376
      - r10_release.rst
+   * - 11
+     - release 1.0 rebuilt from its commit with scripts/rebuild_release.sh (commit 39a83a4)
+     - +0.549 (flow extraction, as run 10)
+     - 0.000
+     - +0.084 (flow, fast)
+     - 0
+     - 0
+     - 844,376
+     - r11_rebuild_1_0.rst
+   * - 12
+     - spare islands, clock transition limit, leaf aim and trunk layers; a whole sign-off of the second layout, and power, slack and clocks of the leaf aim taken from the limit
+     - +0.669 (second layout, sign-off)
+     - 0.000
+     - +0.057 (second layout, shift, fast)
+     - 0
+     - 0
+     - 862,265 (second layout)
+     - r12_spares.rst
+   * - 13
+     - release 1.1: make signoff with --record, make handoff and the release run from a clean checkout (commit 951b2f9), and its rebuild
+     - +0.731 (sign-off)
+     - 0.000
+     - +0.054 (shift, fast)
+     - 0
+     - 0
+     - 863,507
+     - r13_release.rst

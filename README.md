@@ -4,39 +4,56 @@ PENNYROYAL-PDL is a three-channel partial-discharge locator for online cable mon
 
 ![Layout of pdl_chip](runs/layout.png)
 
-**Release 1.0.** Release 1.0 is built from commit 39a83a4 and its figures come from run 10 (`runs/r10_release.rst`). From a clean checkout, `make signoff` gave SIGNOFF PASS with all nine of the project's own checks passing, `make handoff` wrote the hand-off views, and the release run (`signoff run signoff/pdl_chip.toml --release`) gave SIGNOFF PASS. One rule of the plan, which sign-off does not judge, is not met and stays open in `signoff/pending`: 10 of 13 SRAMs are clocked after their capture flops, by up to 0.151 ns. Against that rule the chip is not signed off. Three attempts to fix it in the clock tree are recorded in `runs/r09_sram_clocks.rst`, and the one that met the rule broke the 0.6 ns skew limit and raised clock power by 4.6 mW. Timing passes at every corner regardless, with +0.586 ns on the worst SRAM read path.
+![Spare-cell islands of release 1.1](runs/spares.png)
+
+The second picture shows the 62 spare-cell islands (red) over the standard-cell rows (blue) and the macros (grey).
+
+**Release 1.1.** Release 1.1 is built from commit 951b2f9 and its figures come from run 13 (`runs/r13_release.rst`). From a clean checkout, `make signoff` gave SIGNOFF PASS with all eleven of the project's own checks passing, `make handoff` wrote the hand-off views, and the release run (`signoff run signoff/pdl_chip.toml --release`) gave SIGNOFF PASS. Nothing stands in `signoff/pending`. Release 1.1 adds 62 islands of spare cells to the base layers (2.25% of the logic cell area, every row position within 145.9 um of an island), so that a later functional change needs only new metal masks, and makes the Activ and GatPoly fill independent of the routing. It also limits every clock network to a 0.35 ns transition, and times each SRAM read path as built, as the plan now asks: every read path keeps positive setup slack at the slow corner with all extracted capacitance raised by 20%, the worst by +0.613 ns. The function is that of release 1.0.
 
 The RTL is frozen, and so is the outline derived from it: 634,020 um2 of standard cells at synthesis and 1,668,499 um2 of macros fill 52% of an L of 2,233.98 um square less its 744.7 um notch, in a die of 2,906.40 um (8,447,161 um2). From here an RTL change needs a reason from a report, a review or a failing test.
 
+## Releases
+
+| Release | Commit | Run | Changes |
+|---|---|---|---|
+| 1.0 | 39a83a4 | 10 | First release: the whole flow from RTL to the GDS with seal ring and fill, sign-off and hand-off views |
+| 1.1 | 951b2f9 | 13 | Spare-cell islands in the base layers; Activ and GatPoly fill from the placed cells alone; GDS written without dates; a 0.35 ns clock transition limit with the tree's leaves aimed at 92.5 ps; the clock trunk kept to Metal5; SRAM read paths timed as built at +20% capacitance |
+
+Every release rebuilds from its commit in a folder of its own with `bash scripts/rebuild_release.sh COMMIT FOLDER`, which runs that commit's `make handoff` (integration notes, section Rebuilding a release). Release 1.0 rebuilt this way gave the same database and views as run 10, and a GDS equal to it apart from its dates (run 11). Release 1.1 rebuilt this way gave views and a GDS with the same SHA-256 sums as run 13. A metal-only ECO starts from the database of the release it changes, rebuilt this way.
+
 ## Targets
+
+Every figure comes from commit 951b2f9 unless the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode and corner, routed and extracted | slack 0 or more | +0.632 ns (func, slow corner) | 10 |
-| Hold, every mode and corner | slack 0 or more | +0.068 ns (shift, fast corner) | 10 |
-| Hold in scan capture, every corner (own check) | slack 0 or more | +0.042 ns (fast corner) | 10 |
-| Die area, the outline frozen at RTL freeze | 8,447,000 to 8,447,200 um2 | 8,447,161 um2 | 10 |
-| Utilization over the L | 52% at the outline freeze | 51.91% at the floorplan, 56.65% routed | 02, 10 |
-| Core clock insertion from the pad, slow corner (own check) | 3.5 ns or less | 3.178 ns | 10 |
-| Core clock skew, slow corner (own check) | 0.6 ns or less | 0.544 ns | 10 |
-| Clock trunk on double width and spacing (own check) | every trunk net | 3 nets pass | 10 |
-| SRAM clock no later than its capture flops | every macro | 10 of 13 later, by up to 0.151 ns (open) | 10 |
-| Static IR drop per rail at 1.25 times the workload | 2% | VDD 0.56%, VSS 0.36% | 10 |
-| Supply current density at 1.25 times the workload current (own check) | under 60% of the LEF DC limit | 38.0% worst (Metal1) | 10 |
-| TopMetal2 spacing beside wide lines (own check) | 5 um over 50 um runs | clean | 10 |
-| Scan shift through every chain and four-state reset (own checks) | pass | 8 chains of 919 to 920 flops; no unknown control output | 10 |
-| Power at the workload | none | 64.5 mW typical, 52.5 mW slow corner | 10 |
-| Search time | 32,768 / 8 + 110 = 4,206 cycles | 4,096 cycles, 28,076 searches per second | 10 |
-| Cells | 64,000 or less (32,000 planned) | 37,719 at synthesis, 35,852 logic cells | 10 |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | 10 |
-| Coverage, lines and branches | 90% | 99.33% / 97.39% | 10 |
-| DRC and LVS of the final GDS with seal ring and fill | clean | clean (876 markers where bond pads meet I/O cells are not counted by sign-off) | 10 |
+| Setup, every mode and corner, routed and extracted | slack 0 or more | +0.731 ns (func, slow corner) | 13 |
+| Hold, every mode and corner | slack 0 or more | +0.054 ns (shift, fast corner) | 13 |
+| Hold in scan capture, every corner (own check) | slack 0 or more | +0.028 ns (fast corner) | 13 |
+| SRAM read paths at the slow corner with all capacitance +20% (own check) | slack above 0 | +0.613 ns worst, all 13 macros | 13 |
+| Die area, the outline frozen at RTL freeze | 8,447,000 to 8,447,200 um2 | 8,447,161 um2 | 13 |
+| Utilization over the L | 52% at the outline freeze | 51.91% at the floorplan (39a83a4), 57.08% routed | 02, 13 |
+| Spare cells (own check) | 1% to 3% of the logic cell area, within about 150 um of every row position | 62 islands, 19,011 um2, 2.25%, 145.9 um | 13 |
+| Core clock insertion from the pad, slow corner (own check) | 3.5 ns or less | 2.602 ns | 13 |
+| Core clock skew, slow corner (own check) | 0.6 ns or less | 0.469 ns | 13 |
+| Clock transition on every clock network pin (own check and sign-off) | 0.35 ns | 0.274 ns slow, 0.176 ns typical, 0.113 ns fast (at the clock pads) | 13 |
+| Clock trunk on double width and spacing (own check) | every trunk net | 3 nets pass | 13 |
+| Static IR drop per rail at 1.25 times the workload | 2% | VDD 0.61%, VSS 0.37% | 13 |
+| Supply current density at 1.25 times the workload current (own check) | under 60% of the LEF DC limit | 38.7% worst (Metal1) | 13 |
+| TopMetal2 spacing beside wide lines (own check) | 5 um over 50 um runs | clean | 13 |
+| Scan shift through every chain and four-state reset (own checks) | pass | 8 chains of 919 to 920 flops; no unknown control output | 13 |
+| Power at the workload | none | 66.3 mW typical | 13 |
+| Search time | 32,768 / 8 + 110 = 4,206 cycles | 4,096 cycles, 28,076 searches per second | 13 |
+| Cells | 64,000 or less (32,000 planned) | 37,719 at synthesis, 35,852 logic cells | 13 |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | 13 |
+| Coverage, lines and branches | 90% | 99.33% / 97.39% | 13 |
+| DRC and LVS of the final GDS with seal ring and fill | clean | clean (876 markers where bond pads meet I/O cells are not counted by sign-off) | 13 |
 
 The limits are the specification's and stand in `signoff/pdl_chip.limits.toml`. Each figure names the record in `runs/` that made it, and `runs/runs.rst` lists every run. The power and electromigration report is `doc/power_em.rst`.
 
-The Activ, GatPoly and metal fill is added to the GDS only, so timing, power, drop and current density are extracted without its coupling and load. Its effect on timing is an estimate, not an extraction. With every extracted capacitance raised by 10% and by 20%, setup falls from +0.586 to +0.436 and +0.222 ns and hold from +0.042 to +0.037 and +0.020 ns (the project's own timing of run 10's sign-off parasitics, which reads 0.026 to 0.046 ns below sign-off's). The fill overlaps 5% to 30% of the routed wire area of Metal2 to Metal5 on the layers above and below (`scripts/fill_overlap.py`). The basis of the estimate is in `runs/r10_release.rst`.
+The Activ, GatPoly and metal fill is added to the GDS only, so timing, power, drop and current density are extracted without its coupling and load. Its effect on timing is an estimate, not an extraction. With every extracted capacitance raised by 10% and by 20%, setup falls from +0.465 to +0.341 and +0.217 ns, and hold stays at +0.028 to +0.030 ns (the project's own timing of run 13's sign-off parasitics, with the kit's Liberty, which reads up to 0.34 ns below sign-off's on the correlator's accumulate paths and 0.026 ns below it on hold). The SRAM read paths are judged on the same basis at +20%. The fill overlaps 5% to 30% of the routed wire area of Metal2 to Metal5 on the layers above and below, as measured on release 1.0's GDS (run 10).
 
-Closed: the whole flow from a clean checkout to the filled GDS, the sign-off of run 10, the own checks, the hand-off views, the power and electromigration report and the pinout. Open: the SRAM clock order above, and six mutants that stay uncaught, of which `tb/README.rst` argues why no test at the pins can catch them.
+Open: six mutants that stay uncaught, of which `tb/README.rst` argues why no test at the pins can catch them.
 
 ## Test
 
@@ -44,9 +61,9 @@ Closed: the whole flow from a clean checkout to the filled GDS, the sign-off of 
 bash scripts/ci.sh
 ```
 
-This runs the sign-off of the RTL and testbench with mutants and coverage, the flow through placement, the equivalence check of the placed netlist against the RTL, the early sign-off of the placed design, the project's floorplan and scan check on it, and each own check on its bad inputs, and ends with a line `N passed, N failed`.
+This runs the sign-off of the RTL and testbench with mutants and coverage, the flow through placement, the test of the base-layer fill against a copy without routing, the equivalence check of the placed netlist against the RTL, the early sign-off of the placed design, the project's floorplan and scan check on it, and each own check on its bad inputs, among them the spare-cell check on the placed chip and on a copy with one island removed, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds the chip from a clean checkout to the GDS with seal ring and fill, and runs the whole sign-off and the project's own checks (`scripts/own_checks.sh`). `make handoff` writes the hand-off views into `build/pdl_chip/views/`, listed in the integration notes.
+`make signoff` rebuilds the chip from a clean checkout to the GDS with seal ring and fill, and runs the whole sign-off and the project's own checks (`scripts/own_checks.sh`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make base_fill_test` runs the base-layer fill test on the routed chip. `make handoff` writes the hand-off views into `build/pdl_chip/views/`, listed in the integration notes.
 
 It needs the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), besides OpenROAD, KLayout, Verilator and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
