@@ -250,6 +250,11 @@ Not run here
 ------------
 
 The kit's extra DRC rules (``[decks] extra_rules = false``), and the fill
-overlap measure, whose figures in the README are release 1.0's. The count of
-endpoints that the exceptions cover rose from 686 to 752 with the same 18
-exception lines. The cause was not traced.
+overlap measure, whose figures in the README are release 1.0's.
+
+The count of endpoints that the exceptions cover rose from 686 to 752 with the
+same 18 exception lines. Sign-off's audit of ``func`` at the slow corner lists
+the same 557 crossing starts away from the scan pins in both releases, and 326
+against 282 at scan data pins (``SCD``). The chains are stitched by location,
+the islands moved the placement, and more chain hops now join flops of two
+clock domains, which the crossing bounds then cover.
