@@ -593,7 +593,7 @@ def check_scan(design, settings, report):
     chained = {flop for chain in chains.values() for flop in chain["flops"]}
     spares = {flop for flop in flops if flop.startswith(SPARE_PREFIX)}
     outside = sorted(set(flops) - chained - spares)
-    report.item("scan", "coverage", not outside, f"{len(chained)} of {len(flops) - len(spares)} scan flops in chains"
+    report.item("scan", "coverage", not outside, f"{len(chained - spares)} of {len(flops) - len(spares)} scan flops in chains"
                 + (f"; outside: {', '.join(outside[:3])}" if outside else ""))
     spares_chained = sorted(spares & chained)
     report.item("scan", "spares", not spares_chained, f"none of {len(spares)} spare flops in a chain" if not spares_chained

@@ -18,6 +18,7 @@ BAD = [
     ("layer_wire.def", "layers", "FAIL layers/signal_wires: signal wires above Metal5: u_core.long_net (TopMetal1)"),
     ("scan_lengths.def", "scan", "FAIL scan/lengths: chains of 1 to 3 flops"),
     ("scan_ports.def", "scan", "FAIL scan/ports: chain from adc_c[2] leaves on report_data[7], the plan's is report_data[6]"),
+    ("scan_spare.def", "scan", "FAIL scan/spares: spare flops in chains: spare_000_cell00"),
 ]
 
 
