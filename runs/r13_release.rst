@@ -226,6 +226,36 @@ raised (``scripts/report_slack.py --cap-scale``, kit Liberty):
      - +0.217
      - +0.030
 
+The SRAM read-path check was also run with every capacitance raised fourfold,
+as a bad input, and failed on eight macros (worst -0.599 ns, channel C ring 0).
+
+``scripts/fill_overlap.py`` on this run's GDS, the share of each layer's
+routed wire area with fill below, above or within 2 um beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill below
+     - Fill above
+     - Fill within 2 um
+   * - Metal2
+     - 7.0%
+     - 16.2%
+     - 76.7%
+   * - Metal3
+     - 15.0%
+     - 20.7%
+     - 69.5%
+   * - Metal4
+     - 20.0%
+     - 30.3%
+     - 60.6%
+   * - Metal5
+     - 5.2%
+     - 15.9%
+     - 57.0%
+
 The worst setup path in this timing is the correlator's accumulate into
 ``u_core.u_correlator.sums[5][21]``, which sign-off times at +0.802 ns. The
 kit's Liberty reads that path 0.34 ns slower than the platform's copy of the
@@ -249,8 +279,7 @@ The metal-only ECO of the next release starts from this rebuild.
 Not run here
 ------------
 
-The kit's extra DRC rules (``[decks] extra_rules = false``), and the fill
-overlap measure, whose figures in the README are release 1.0's.
+The kit's extra DRC rules (``[decks] extra_rules = false``).
 
 The count of endpoints that the exceptions cover rose from 686 to 752 with the
 same 18 exception lines. Sign-off's audit of ``func`` at the slow corner lists

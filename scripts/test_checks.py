@@ -68,6 +68,9 @@ def cases(out):
         ("scan_shift", "dead_enable", [PYTHON, "scripts/scan_shift.py", "--netlist", str(scan / "dead_enable.v"), "--out", str(out / "scan_dead")], False, "chain 2: cycle"),
         ("scan_shift", "broken_chain", [PYTHON, "scripts/scan_shift.py", "--netlist", str(scan / "broken_chain.v"), "--out", str(out / "scan_broken")], False, "reaches 0 scan inputs"),
 
+        ("report_sram_paths", "missing", [PYTHON, "scripts/report_sram_paths.py", "--def", str(CASES / "absent.def"),
+                                          "--signoff-dir", str(out / "no_signoff_run"), "--flow-spef", str(CASES / "absent.spef"),
+                                          "--out", str(out / "sram_paths_absent")], False, "cannot run"),
         ("pinout", "missing", [PYTHON, "scripts/pinout.py", "--def", str(CASES / "absent.def"), "--netlist", str(CASES / "absent.v")],
          False, "cannot run"),
         ("power_em_report", "missing", [PYTHON, "scripts/power_em_report.py", str(out / "no_signoff_run"), "--def", str(CASES / "absent.def")],

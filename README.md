@@ -51,7 +51,7 @@ Every figure comes from commit 951b2f9 unless the run column names another.
 
 The limits are the specification's and stand in `signoff/pdl_chip.limits.toml`. Each figure names the record in `runs/` that made it, and `runs/runs.rst` lists every run. The power and electromigration report is `doc/power_em.rst`.
 
-The Activ, GatPoly and metal fill is added to the GDS only, so timing, power, drop and current density are extracted without its coupling and load. Its effect on timing is an estimate, not an extraction. With every extracted capacitance raised by 10% and by 20%, setup falls from +0.465 to +0.341 and +0.217 ns, and hold stays at +0.028 to +0.030 ns (the project's own timing of run 13's sign-off parasitics, with the kit's Liberty, which reads up to 0.34 ns below sign-off's on the correlator's accumulate paths and 0.026 ns below it on hold). The SRAM read paths are judged on the same basis at +20%. The fill overlaps 5% to 30% of the routed wire area of Metal2 to Metal5 on the layers above and below, as measured on release 1.0's GDS (run 10).
+The Activ, GatPoly and metal fill is added to the GDS only, so timing, power, drop and current density are extracted without its coupling and load. Its effect on timing is an estimate, not an extraction. With every extracted capacitance raised by 10% and by 20%, setup falls from +0.465 to +0.341 and +0.217 ns, and hold stays at +0.028 to +0.030 ns (the project's own timing of run 13's sign-off parasitics, with the kit's Liberty, which reads up to 0.34 ns below sign-off's on the correlator's accumulate paths and 0.026 ns below it on hold). The SRAM read paths are judged on the same basis at +20%. The fill overlaps 5% to 30% of the routed wire area of Metal2 to Metal5 on the layers above and below, and lies within 2 um beside 57% to 77% of it (`scripts/fill_overlap.py` on run 13's GDS).
 
 Open: six mutants that stay uncaught, of which `tb/README.rst` argues why no test at the pins can catch them.
 
