@@ -44,6 +44,7 @@ export RTL_SOURCES
 
 include tools/tools.mk
 include flow/backend.mk
+include eco/eco.mk
 
 .PHONY: all synth floorplan pdn spares place picture signoff checks clean FORCE
 all: place
