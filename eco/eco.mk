@@ -19,3 +19,72 @@ $(ECO_SRC)/.patched: $(ECO_SOURCES) $(ECO_PATCHES)
 	cp -r tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do test ! -s $$patch || patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
+
+export ECO_DIR
+ECO_LOGS := $(ECO_DIR)/logs
+
+# as run_stage, with the ECO's own logs
+define eco_stage
+	@mkdir -p $(ECO_LOGS)
+	@echo "eco $(3): log in $(ECO_LOGS)/$(3).log"
+	@$(1) > $(ECO_LOGS)/$(3).log 2>&1 || { tail -n 20 $(ECO_LOGS)/$(3).log; rm -f $(2); exit 1; }
+endef
+
+# the revised RTL synthesized afresh, only as the reference of the equivalence check
+ECO_RTL := $(patsubst %,$(ECO_SRC)/%,$(RTL_SOURCES))
+
+$(ECO_DIR)/1_synth.sha256: stamp_settings = $(SLOW_LIBS) $(TECH_LEF) $(DONT_USE_CELLS)
+$(ECO_DIR)/1_synth.sha256: $(ECO_SRC)/.patched $(SDC_FILE) $(SYNTH_SCRIPT) FORCE
+	@mkdir -p $(ECO_DIR)/reports
+	@{ sha256sum $(ECO_RTL) $(SDC_FILE) $(SYNTH_SCRIPT); echo '$(stamp_settings)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.sha256
+	$(call eco_stage,RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports RTL_SOURCES="$(ECO_RTL)" $(run_synth),$@,1_synth)
+
+# stage 1: netlist edits on release 1.1's final DEF
+$(ECO_DIR)/7_edit.sha256: stamp_settings = $(CELL_LEFS)
+$(ECO_DIR)/7_edit.sha256: $(RESULTS)/6_final.def flow/settings.tcl eco/edit.tcl eco/edits.tcl FORCE
+	$(content_stamp)
+
+$(ECO_DIR)/7_edit.def $(ECO_DIR)/7_edit.nets &: $(ECO_DIR)/7_edit.sha256
+	$(call eco_stage,ECO_START_DEF=$(RESULTS)/6_final.def $(run_layout) eco/edit.tcl,$(ECO_DIR)/7_edit.def $(ECO_DIR)/7_edit.nets,7_edit)
+
+# stage 2: the changed nets routed in a scratch session, the rest held
+$(ECO_DIR)/7_route.sha256: stamp_settings = $(CELL_LEFS) $(THREADS)
+$(ECO_DIR)/7_route.sha256: $(ECO_DIR)/7_edit.def $(ECO_DIR)/7_edit.nets flow/settings.tcl eco/route.tcl FORCE
+	$(content_stamp)
+
+$(ECO_DIR)/7_route_scratch.def: $(ECO_DIR)/7_route.sha256
+	$(call eco_stage,$(run_layout) eco/route.tcl,$@,7_route)
+
+# stage 3: the new wiring spliced into the edited DEF
+$(ECO_DIR)/6_final.def: $(ECO_DIR)/7_route_scratch.def $(ECO_DIR)/7_edit.def $(ECO_DIR)/7_edit.nets eco/splice.py
+	$(call eco_stage,python3 eco/splice.py --edited $(ECO_DIR)/7_edit.def --scratch $< --nets $(ECO_DIR)/7_edit.nets --output $@,$@,7_splice)
+
+# stage 4: checks, netlist, parasitics and timing
+ECO_VIEWS := $(ECO_DIR)/5_fill.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.sdc \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(ECO_DIR)/6_final.$(corner).spef)
+
+$(ECO_DIR)/6_final.rpt: $(ECO_DIR)/6_final.def $(SDC_FILE) flow/settings.tcl eco/finish.tcl $(FINISH_HOOK)
+	$(call eco_stage,$(run_layout) eco/finish.tcl,$@ $(ECO_VIEWS),8_finish)
+
+$(ECO_VIEWS): $(ECO_DIR)/6_final.rpt ;
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.def
+	{ echo 'read_lef $(TECH_LEF)'; for lef in $(CELL_LEFS); do echo "read_lef $$lef"; done; \
+	  echo 'read_def $<'; echo 'write_db $@'; } > $(ECO_DIR)/6_final_odb.tcl
+	openroad -no_init -exit $(ECO_DIR)/6_final_odb.tcl > $(ECO_LOGS)/6_final_odb.log 2>&1 || { tail $(ECO_LOGS)/6_final_odb.log; rm -f $@; exit 1; }
+
+# the GDS, with the metal fill drawn afresh and the base fill from the unchanged cells
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
+	@mkdir -p $(ECO_LOGS)
+	@echo "eco 6_final_gds: log in $(ECO_LOGS)/6_final_gds.log"
+	@python3 flow/gds.py --def $(ECO_DIR)/6_final.def --top $(DESIGN) --map $(LAYER_MAP) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --output $@ --report $(ECO_DIR)/6_final_gds.rpt --picture $(ECO_DIR)/6_final_corner.png \
+	  > $(ECO_LOGS)/6_final_gds.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_final_gds.log; rm -f $@; exit 1; }
+
+.PHONY: eco_layout eco_synth
+eco_layout: $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.rpt
+eco_synth: $(ECO_DIR)/1_synth.v

@@ -7,8 +7,8 @@ design = "eco/design.json"
 [files]
 # the revised RTL synthesized afresh, for the equivalence check only; the layout is not built from it
 synth = "build/eco/1_synth.v"
-odb = "build/eco/8_final.odb"
-gds = "build/eco/8_final.gds"
+odb = "build/eco/6_final.odb"
+gds = "build/eco/6_final.gds"
 
 [frozen]
 # release 1.1's final database, rebuilt from this commit by the stages above
