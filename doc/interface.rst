@@ -578,3 +578,54 @@ Requests that meet
 With one SPI host a histogram read cannot reach the core during a soft reset,
 because the soft reset is started by a write and lasts 139 ns, while the next
 read command takes at least 640 ns.
+
+
+Revision 1.2
+============
+
+The board's host reads the event records through a small controller, which
+should wake on each record instead of polling RECORDS, and software must be able
+to tell the revised part from release 1.1. Release 1.2 therefore adds a fifth
+interrupt source and a new identifier. Everything else in this specification
+holds for both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Register
+     - Release 1.1
+     - Release 1.2
+   * - ID (0x000)
+     - 0x50444C31
+     - 0x50444C32
+   * - IRQ_STATUS (0x005)
+     - bits 3:0, bits 31:4 read 0
+     - bits 4:0, bits 31:5 read 0
+   * - IRQ_ENABLE (0x006)
+     - bits 3:0, bits 31:4 read 0
+     - bits 4:0, bits 31:5 read 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - Bit
+     - Source
+     - Set when
+   * - 4
+     - record
+     - a record is accepted for sending, in the cycle in which RECORDS
+       advances, calibration records included
+
+Bit 4 behaves like bits 0 to 3. It is set whether or not it is enabled,
+cleared by writing 1, stays set when a record is accepted in the same cycle as
+the write that clears it, and is not cleared by the soft reset. IRQ_ENABLE bit
+4 is its enable. ``irq`` is high while any of the five IRQ_STATUS bits is set
+together with its IRQ_ENABLE bit, and is still driven from a flop updated in the
+same cycle as IRQ_STATUS. CONFIG and every other register read as in release
+1.1.
+
+A host that must know which release it talks to reads ID. A host written for
+release 1.1 that leaves bit 4 of IRQ_ENABLE at 0 sees ``irq`` as before, since
+the bit is 0 after reset.

@@ -1079,6 +1079,96 @@ the seal ring alone, never from routing, so a change in the metal layers leaves
 it as it is.
 
 
+Revision 1.2
+============
+
+The board's host reads the event records through a small controller, which
+should wake on each record instead of polling RECORDS, and software must be able
+to tell the revised part from release 1.1. Release 1.2 adds IRQ_STATUS and
+IRQ_ENABLE bit 4, set when a record is accepted for sending, and reads ID as
+0x50444C32 (PENNYROYAL-PDL interface specification, section Revision 1.2). The
+rest of the function is that of release 1.1.
+
+The change is a metal-only ECO on release 1.1's routed database, so the base
+layers and their masks stay those of release 1.1. The RTL, bench, model and flow
+of release 1.1 stay as they are and still rebuild its database. The revision's
+RTL, bench and model changes are patches in ``eco/``, which the build applies to
+a copy, and the layout change is a script of netlist edits on spare cells, in
+the same folder.
+
+In the RTL the new source is ``record_accepted & ~dp_rst``, which is true in
+exactly the cycles in which RECORDS advances, and bit 4 joins bits 0 to 3 in
+the write, read and ``irq`` logic.
+
+Netlist edits
+-------------
+
+Release 1.1's netlist already holds every term the change needs: the address
+decodes of ID, IRQ_STATUS and IRQ_ENABLE, the write strobes of the two IRQ
+registers, the register path's answer to a bus request, bit 4 of the write data
+and the record acceptance outside the soft reset. They were found by
+simulating the netlist's logic cones against these functions. The new logic
+takes its inputs from those nets and drives the inputs of four existing
+registers, the two new registers' own included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Island
+     - Cells used
+     - Function
+   * - 019
+     - 2 ``sdfrbpq_1``, ``mux2_1``, ``nand2_1``, ``a21oi_1``, ``inv_1``
+     - IRQ_STATUS[4] and IRQ_ENABLE[4], their next state
+   * - 024
+     - ``a21oi_1``, ``inv_1``
+     - the fifth term of ``irq``'s next state
+   * - 010
+     - 2 ``nand2_1``, ``a21oi_1``, ``mux2_1``, 2 ``nor2_1``, ``o21ai_1``,
+       2 ``inv_1``
+     - read data bits 0, 1 and 4 into the SPI bridge's read register
+
+Island 019 is the one next to the present IRQ registers and island 010 the one
+next to the bridge's read register, and both are among the islands nearest the
+register file. Island 024 supplies the second ``a21oi_1`` that the ``irq`` term
+needs. The read data bits are patched at the read register's input, so bit 0
+falls and bit 1 rises only when the register path answers at address 0, and
+bit 4 rises with IRQ_STATUS[4] or IRQ_ENABLE[4] only when it answers at address
+5 or 6. A ``mux2_1`` with its select on its own input 1 serves as an OR gate.
+
+The two new registers take the clock net, reset net and scan enable of
+IRQ_STATUS[0]. Each is stitched into one of the three chains of 919 flops, by
+metal, next to a flop of the same clock domain, so the eight chains hold 919 or
+920 flops, as before. The tie connection of every used input is removed. No
+cell is added, moved, resized or removed.
+
+Routing
+-------
+
+The router moves neighbouring wires as it routes, even fixed ones. In a scratch
+session every net the edits did not touch therefore has its wiring held as
+special wiring, and only the 45 changed nets are routed, with the flow's layers
+and rules. Their new wiring is then copied into the edited DEF, in which every
+other net keeps release 1.1's wiring line for line. The metal fill is drawn
+afresh and the Activ and GatPoly fill, drawn from the placed cells alone, comes
+out as in release 1.1.
+
+The changed nets are routed on Metal1 to Metal5, so the ECO needs new masks for
+those metals and Via1 to Via4. TopMetal1, TopMetal2, TopVia1 and TopVia2 carry
+only the power grid and are held unchanged, as are every layer below Metal1.
+
+Sign-off
+--------
+
+Release 1.2 has its own sign-off configuration with the same limits. Its
+``[frozen]`` table starts from release 1.1's final database, rebuilt from the
+same commit, and keeps the base layers, the placement, the pins, their order
+and the outline, and the four top layers. Its own targets hold the cells added,
+removed, moved and resized at 0. The equivalence check compares the layout with
+the revised RTL synthesized afresh, and the RTL check with the revised RTL.
+
+
 Verification
 ============
 

@@ -85,6 +85,31 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
 	  --output $@ --report $(ECO_DIR)/6_final_gds.rpt --picture $(ECO_DIR)/6_final_corner.png \
 	  > $(ECO_LOGS)/6_final_gds.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_final_gds.log; rm -f $@; exit 1; }
 
+# the project's own checks on the ECO's layout, with the layers that the ECO must leave as they are
+ECO_HELD_LAYERS := Metal1 TopMetal1 TopVia1 TopMetal2 TopVia2
+ECO_CHECKS := RESULTS=$(ECO_DIR) SIGNOFF_DIR=$(BUILD_DIR)/signoff/$(DESIGN)_eco CONFIG=signoff/$(DESIGN)_eco.toml \
+  DESIGN_JSON=eco/design.json CHECKS_OUT=$(BUILD_DIR)/checks_eco REFERENCE_GDS=$(RESULTS)/6_final.gds \
+  HELD_LAYERS="$(ECO_HELD_LAYERS)" CLOCK_SHOW="spare_019_cell00/CLK spare_019_cell02/CLK u_core.u_register_file.irq*/CLK"
+
+.PHONY: eco_checks
+eco_checks:
+	$(ECO_CHECKS) bash scripts/own_checks.sh
+
 .PHONY: eco_layout eco_synth
 eco_layout: $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.rpt
 eco_synth: $(ECO_DIR)/1_synth.v
+
+# hand-off views of release 1.2, one session for each corner, beside release 1.1's
+ECO_VIEW_DIR := $(ECO_DIR)/views
+
+$(ECO_VIEW_DIR)/$(DESIGN).%.lib: $(ECO_DIR)/5_fill.odb $(ECO_DIR)/6_final.%.spef $(wildcard constraints/$(DESIGN).*.sdc) flow/views.tcl
+	@mkdir -p $(ECO_VIEW_DIR)
+	$(call eco_stage,RESULTS_DIR=$(ECO_DIR) VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" $(run_layout) flow/views.tcl,$@,views_$*)
+
+.PHONY: eco_handoff
+eco_handoff: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN).$(corner).lib) $(ECO_DIR)/6_final.gds
+	cp $(ECO_DIR)/6_final.gds $(ECO_VIEW_DIR)/$(DESIGN).gds
+	cd $(ECO_VIEW_DIR) && sha256sum $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).*.lib $(DESIGN).*.spef $(DESIGN).*.sdc > MANIFEST
+	cat $(ECO_VIEW_DIR)/MANIFEST
+
+handoff: eco_handoff

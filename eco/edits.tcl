@@ -17,11 +17,13 @@ set status {u_core.u_register_file.irq_status[4]}
 set enable {u_core.u_register_file.irq_enable[4]}
 
 # IRQ_STATUS[4] and IRQ_ENABLE[4], in the island next to the present IRQ flops
-# both take the clock, reset and scan enable of irq_status[0]
+# The three leaf nets of the IRQ flops each drive eight pins, the fanout limit, so the new flops take
+# leaf 123 of the same core clock tree, which drives six, among them the drop flags that set
+# IRQ_STATUS[0]. Reset is irq_enable[0]'s net and the scan enable irq_status[3]'s, both with room.
 foreach {flop tie q} [list spare_019_cell00 spare_019_low0 $status spare_019_cell02 spare_019_low1 $enable] {
-  move $flop CLK $tie clknet_leaf_65_u_core_u_position_unit_u_gate_clk
-  move $flop RESET_B $tie net12378
-  move $flop SCE $tie net15877
+  move $flop CLK $tie clknet_leaf_123_u_core_u_position_unit_u_gate_clk
+  move $flop RESET_B $tie net12391
+  move $flop SCE $tie scan_enable_0_3797801
   move $flop Q {} $q
 }
 
@@ -72,15 +74,14 @@ move spare_010_cell03 X {} eco_read_data_4
 move {u_core.u_spi_bridge.read_data[4]$_DFFE_PN0P_} D _04508_ eco_read_data_4
 
 # ID: bit 0 falls and bit 1 rises when the register path answers at address 0
+# ID's bit 0 is 1 and its bit 1 is 0 in that answer, so an XOR clears bit 0 and leaves every other case;
+# it also keeps the fanout of _04142_ at eight
 move spare_010_cell12 A spare_010_low4 _04142_
 move spare_010_cell12 B spare_010_low4 _04194_
 move spare_010_cell12 Y {} eco_read_id
-move spare_010_cell06 A1 spare_010_low2 _04142_
-move spare_010_cell06 A2 spare_010_low2 _04194_
-move spare_010_cell06 B1 spare_010_low2 _04332_
-move spare_010_cell06 Y {} eco_read_data_0_n
-move spare_010_cell04 A spare_010_low2 eco_read_data_0_n
-move spare_010_cell04 Y {} eco_read_data_0
+move spare_010_cell07 A spare_010_low3 _04332_
+move spare_010_cell07 B spare_010_low3 eco_read_id
+move spare_010_cell07 X {} eco_read_data_0
 move {u_core.u_spi_bridge.read_data[0]$_DFFE_PN0P_} D _04332_ eco_read_data_0
 move spare_010_cell13 A spare_010_low4 _04387_
 move spare_010_cell13 B spare_010_low4 eco_read_id

@@ -125,6 +125,7 @@ def main():
     parser.add_argument("--max-skew", type=float, default=0.6)
     parser.add_argument("--latency-modes", nargs="+", help="modes judged for insertion and skew (default: the first)")
     parser.add_argument("--out", type=Path, default=Path("build/checks/clock"), help="folder for the session logs")
+    parser.add_argument("--show", nargs="+", default=[], help="clock pins (patterns) whose own insertion is listed")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -161,6 +162,12 @@ def main():
               + (f"{worst[1]:>11.3f} {worst[2]:>6.3f}" if worst else f"{'-':>11} {'-':>6}")
               + ("  insertion, skew" if latency else "  ") + (", slew" if worst else ""))
         where = f"{result['mode']} {result['corner']}"
+        shown = [sink for sink in result["sinks"]
+                 if any(fnmatch.fnmatchcase(sink[0].replace("\\", ""), pattern) for pattern in args.show)]
+        for pin, late, early in sorted(shown):
+            print(f"  {pin}: insertion {late:.3f} ns late, {early:.3f} ns early")
+        if args.show and not shown:
+            failures.append(f"{where}: no clock pin matches {' '.join(args.show)}")
         if latency and latest[1] > args.max_insertion:
             failures.append(f"{where}: insertion {latest[1]:.3f} ns at {latest[0]} over {args.max_insertion:g} ns")
         if latency and skew > args.max_skew:

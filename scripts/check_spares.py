@@ -15,6 +15,7 @@ import layout_files  # noqa: E402
 from layout_files import LayoutError, number  # noqa: E402
 
 SPARE = re.compile(r"spare_(\d{3})_\S+$")
+TIE_NET = re.compile(r"(spare_\d{3})_low\d+$")
 KINDS = [("inverter", re.compile(r"sg13g2_inv_\w+$")),
          ("nand2", re.compile(r"sg13g2_nand2_\w+$")),
          ("nor2", re.compile(r"sg13g2_nor2_\w+$")),
@@ -257,8 +258,17 @@ def is_supply(use):
     return use in ("POWER", "GROUND")
 
 
-def check_wiring(layout, tech, islands):
-    problems = []
+@dataclass
+class Wiring:
+    island_of: dict
+    nets: dict
+    net_of: dict
+    ties: dict
+    used: dict
+
+
+def read_wiring(layout, tech, islands):
+    """Signal nets, the net on each spare pin, the islands' tie nets and the spares in use."""
     island_of = {name: island for island, members in islands.items() for name in members}
 
     # antenna diodes that the router adds to a tie net carry no signal, so they are left out
@@ -275,14 +285,57 @@ def check_wiring(layout, tech, islands):
             if instance in island_of:
                 net_of[(instance, pin)] = net
 
-    def drivers(net):
-        found = []
-        for instance, pin in nets[net]:
-            if instance == "PIN":
-                found.append((instance, pin))
-            elif pin_use(tech, layout, instance, pin)[0].startswith(("OUTPUT", "INOUT")):
-                found.append((instance, pin))
-        return found
+    # a tie net belongs to the island of its tie cell, or to the island in its name when it has lost that cell
+    ties = {}
+    for net, connections in nets.items():
+        owners = [island_of[instance] for instance, _ in connections
+                  if instance in island_of and kind_of(layout.components[instance]["master"]) == "tie"]
+        named = TIE_NET.match(net)
+        if owners or named:
+            ties[net] = owners[0] if owners else named.group(1)
+
+    used = {}
+    for island, members in islands.items():
+        for name in members:
+            if kind_of(layout.components[name]["master"]) == "tie":
+                continue
+            pins = signal_pins(tech, layout, name)
+            for pin, direction in pins.items():
+                net = net_of.get((name, pin))
+                if net is None:
+                    continue
+                loads = [connection for connection in nets[net] if connection != (name, pin)]
+                if ties.get(net) != island or (direction.startswith(("OUTPUT", "INOUT")) and loads):
+                    order = sorted(pins, key=lambda pin: pins[pin] != "INPUT")
+                    used[name] = {pin: net_of.get((name, pin)) for pin in order}
+                    break
+    return Wiring(island_of, nets, net_of, ties, used)
+
+
+def signal_pins(tech, layout, instance):
+    macro = tech.macros[layout.components[instance]["master"]]
+    return {pin: entry["direction"] for pin, entry in macro.pins.items() if not is_supply(entry["use"])}
+
+
+def drivers(wiring, layout, tech, net):
+    found = []
+    for instance, pin in wiring.nets[net]:
+        if instance == "PIN":
+            found.append((instance, pin))
+        elif pin_use(tech, layout, instance, pin)[0].startswith(("OUTPUT", "INOUT")):
+            found.append((instance, pin))
+    return found
+
+
+def is_live(wiring, tech, layout, name):
+    """Whether a used spare takes at least one input from a net that is no tie net."""
+    return any(direction == "INPUT" and wiring.used[name][pin] and wiring.used[name][pin] not in wiring.ties
+               for pin, direction in signal_pins(tech, layout, name).items())
+
+
+def check_wiring(layout, tech, islands, wiring):
+    problems = []
+    island_of, nets, net_of = wiring.island_of, wiring.nets, wiring.net_of
 
     for island, members in islands.items():
         for name in members:
@@ -297,7 +350,9 @@ def check_wiring(layout, tech, islands):
                 net = net_of.get((name, pin))
                 others = [connection for connection in nets[net] if connection != (name, pin)] if net else []
                 if pin_entry["direction"] == "INPUT" and not tie:
-                    sources = drivers(net) if net else []
+                    if name in wiring.used and net not in wiring.ties:
+                        continue
+                    sources = drivers(wiring, layout, tech, net) if net else []
                     if not sources:
                         problems.append(f"{name} {pin} is not tied ({f'net {net} has no driver' if net else 'on no net'})")
                     elif len(sources) > 1:
@@ -316,10 +371,11 @@ def check_wiring(layout, tech, islands):
                     if tie:
                         if len(others) > TIE_LOAD:
                             problems.append(f"tie cell {name} drives {len(others)} pins, over {TIE_LOAD}")
-                    else:
+                    elif not is_live(wiring, tech, layout, name):
                         more = f"{len(others)} more {'pin' if len(others) == 1 else 'pins'}"
                         problems.append(f"output {name} {pin} is connected to {more} (net {net})")
 
+    # a used spare whose inputs are all still tied drives a constant into the logic, so its output is judged as an idle spare's
     for net, connections in nets.items():
         if not any(instance in island_of for instance, _ in connections):
             continue
@@ -327,15 +383,82 @@ def check_wiring(layout, tech, islands):
         for instance, pin in connections:
             if instance == "PIN":
                 ordinary.append(f"port {pin}")
-            elif is_supply(pin_use(tech, layout, instance, pin)[1]):
                 continue
-            elif instance in island_of:
-                spares.append(instance)
-            else:
+            direction, use = pin_use(tech, layout, instance, pin)
+            if is_supply(use):
+                continue
+            if instance not in island_of:
                 ordinary.append(instance)
+            elif instance not in wiring.used or (direction.startswith("OUTPUT") and not is_live(wiring, tech, layout, instance)):
+                spares.append(instance)
         if spares and ordinary:
             problems.append(f"net {net} joins spare {spares[0]} to {ordinary[0]}, which is no spare")
     return problems
+
+
+def check_used(layout, tech, wiring):
+    problems = []
+    for name, pins in wiring.used.items():
+        tied, open_inputs = [], []
+        for pin, direction in signal_pins(tech, layout, name).items():
+            if direction != "INPUT":
+                continue
+            net = pins[pin]
+            if net is None:
+                open_inputs.append(pin)
+            elif net in wiring.ties:
+                tied.append((pin, net))
+            else:
+                sources = drivers(wiring, layout, tech, net)
+                cells = [source for source in sources if source[0] != "PIN"]
+                # a port on the net is taken as its driver, since the DEF's pin directions are not read
+                if not sources:
+                    problems.append(f"{name} is used, but its input {pin} is on net {net}, which has no driver")
+                elif len(cells) > 1:
+                    problems.append(f"{name} is used, but its input {pin} is on net {net} with {len(cells)} drivers")
+        if len(tied) == 1:
+            problems.append(f"{name} is used, but its input {tied[0][0]} is still on tie net {tied[0][1]}")
+        elif tied:
+            problems.append(f"{name} is used, but its inputs {', '.join(pin for pin, _ in tied)} are still on tie nets "
+                            f"({', '.join(sorted({net for _, net in tied}))})")
+        for pin in open_inputs:
+            problems.append(f"{name} is used, but its input {pin} is on no net")
+    return problems
+
+
+def report_used(layout, islands, wiring):
+    if not wiring.used:
+        print("spares used: none")
+        return
+    touched = [island for island, members in islands.items() if any(name in wiring.used for name in members)]
+    cells, places = len(wiring.used), len(touched)
+    print(f"spares used: {cells} {'cell' if cells == 1 else 'cells'} in {places} {'island' if places == 1 else 'islands'}")
+    for island in touched:
+        print(f"  {island}")
+        for name in islands[island]:
+            if name in wiring.used:
+                pins = ", ".join(f"{pin} {net or '(no net)'}" for pin, net in wiring.used[name].items())
+                print(f"    {name:<20} {layout.components[name]['master']:<18} {pins}")
+
+
+def report_left(layout, islands, wiring):
+    left = {island: Counter(layout.components[name]["master"] for name in members
+                            if name not in wiring.used and kind_of(layout.components[name]["master"]) != "tie")
+            for island, members in islands.items()}
+    masters = sorted({master for counts in left.values() for master in counts} |
+                     {layout.components[name]["master"] for name in wiring.used})
+    heads = [master.removeprefix("sg13g2_") for master in masters]
+    widths = [max(len(head), 4) for head in heads]
+    print("spare cells left by island (tie cells not counted)")
+    print(f"  {'island':<10}" + "".join(f" {head:>{width}}" for head, width in zip(heads, widths)) + f" {'all':>5}")
+    total = Counter()
+    for island, counts in left.items():
+        total.update(counts)
+        print(f"  {island:<10}" + "".join(f" {counts[master]:>{width}}" for master, width in zip(masters, widths))
+              + f" {sum(counts.values()):>5}")
+    print(f"  {'total':<10}" + "".join(f" {total[master]:>{width}}" for master, width in zip(masters, widths))
+          + f" {sum(total.values()):>5}")
+    return {island for island, counts in left.items() if counts}
 
 
 def check_islands(layout, islands, misnamed):
@@ -365,43 +488,54 @@ def run(args):
     if unknown:
         raise LayoutError(f"masters in no LEF: {', '.join(unknown[:5])}")
     islands, misnamed = find_islands(layout)
+    wiring = read_wiring(layout, tech, islands)
     problems = [] if islands else ["no island: no component is named spare_NNN_*"]
     problems += check_islands(layout, islands, misnamed)
-    problems += check_wiring(layout, tech, islands)
+    problems += check_wiring(layout, tech, islands, wiring)
+    problems += check_used(layout, tech, wiring)
 
-    spare_area = logic_area = 0.0
     masters = Counter()
+    for members in islands.values():
+        masters.update(layout.components[name]["master"] for name in members)
+    print(f"islands {len(islands)}, spare cells {sum(masters.values())}")
+    for master, count in sorted(masters.items()):
+        print(f"  {master:<20} {count}")
+    report_used(layout, islands, wiring)
+    kept = report_left(layout, islands, wiring)
+
+    # the tie cells of an island count as left for as long as it keeps an unused cell for them to hold
+    left = {name for island in kept for name in islands[island] if name not in wiring.used}
+    spare_area = logic_area = 0.0
     spares = {name for members in islands.values() for name in members}
     for name, entry in layout.components.items():
         macro = tech.macros[entry["master"]]
         area = macro.width * macro.height
-        if name in spares:
+        if name in left:
             spare_area += area
-            masters[entry["master"]] += 1
-        elif macro.kind.split()[:1] == ["CORE"] and not LEFT_OUT.match(entry["master"]):
+        elif name not in spares and macro.kind.split()[:1] == ["CORE"] and not LEFT_OUT.match(entry["master"]):
             logic_area += area
-    names, boxes = island_boxes(layout, tech, islands)
+    names, boxes = island_boxes(layout, tech, {island: islands[island] for island in islands if island in kept})
     farthest = farthest_position(layout, tech, boxes) if len(boxes) else None
 
-    print(f"islands {len(islands)}, spare cells {len(spares)}")
-    for master, count in sorted(masters.items()):
-        print(f"  {master:<20} {count}")
     low, high = args.share
     share = 100 * spare_area / logic_area if logic_area else math.inf
     print(f"logic cell area {logic_area:.0f} um2, taken as every CORE cell other than spares, fill (sg13g2_fill_*) "
           f"and decap (sg13g2_decap_*)")
-    print(f"spare area {spare_area:.0f} um2, {share:.2f}% of the logic cell area (band {low:g} to {high:g}%)")
+    print(f"unused spare area {spare_area:.0f} um2, {share:.2f}% of the logic cell area (band {low:g} to {high:g}%), "
+          f"from {len(kept)} islands with a cell left")
     if islands and not low <= share <= high:
         problems.append(f"spare share {share:.2f}% is outside the band {low:g} to {high:g}%")
     if farthest:
         distance, (x, y), index = farthest
-        print(f"largest distance from a row site to an island {distance:.1f} um, at ({x:.1f}, {y:.1f}) "
+        print(f"largest distance from a row site to an island with a cell left {distance:.1f} um, at ({x:.1f}, {y:.1f}) "
               f"to {names[index]} (limit {args.max_distance:g} um)")
         if distance > args.max_distance:
             problems.append(f"row position ({x:.1f}, {y:.1f}) is {distance:.1f} um from the nearest island {names[index]}, "
                             f"over the {args.max_distance:g} um limit")
-    elif islands:
+    elif kept:
         problems.append("no island is placed, so the distance to the rows is not measured")
+    elif islands:
+        problems.append("no island has an unused cell left, so no row position is within reach of a spare")
 
     for problem in problems:
         print(problem)
@@ -413,7 +547,7 @@ def run(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="spare-cell islands: contents, ties, spread and share of the logic area")
+    parser = argparse.ArgumentParser(description="spare-cell islands: contents, ties, spares used by an ECO, spread and share of the logic area")
     parser.add_argument("def_file", type=Path, metavar="DEF")
     parser.add_argument("--lef", type=Path, action="append", help="a LEF file, technology first, once per file (default: the kit's)")
     parser.add_argument("--max-distance", type=float, default=150.0, help="largest distance in um from a row site to an island")

@@ -61,6 +61,10 @@ def cases(out):
         ("check_spares", "not_fixed", spares_command + [str(spares / "not_fixed.def")], False, "PLACED, not FIXED"),
         ("check_spares", "missing_kind", spares_command + [str(spares / "missing_kind.def")], False, "has no mux2"),
         ("check_spares", "overloaded_tie", spares_command + [str(spares / "overloaded_tie.def")], False, "drives 9 pins, over 8"),
+        ("check_spares", "used_spare", spares_command + [str(spares / "used_spare.def")], True, "A q0, B q1, Y eco_y"),
+        ("check_spares", "used_tied_input", spares_command + [str(spares / "used_tied_input.def")], False, "input B is still on tie net spare_001_low0"),
+        ("check_spares", "used_open_input", spares_command + [str(spares / "used_open_input.def")], False, "input B is on no net"),
+        ("check_spares", "island_used_up", spares_command + [str(spares / "island_used_up.def")], False, "from the nearest island spare_001"),
         ("check_spares", "cut_short", spares_command + [str(spares / "cut_short.def")], False, "cut short"),
         ("check_spares", "missing", spares_command + [str(spares / "absent.def")], False, "cannot run"),
 

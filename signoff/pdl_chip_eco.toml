@@ -14,7 +14,7 @@ gds = "build/eco/6_final.gds"
 # release 1.1's final database, rebuilt from this commit by the stages above
 start = "build/pdl_chip/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+layers = ["Metal1", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 reason = "a functional change on spare cells, made in the metal and via masks of the signal routing only"
 
 [[goal]]

@@ -114,6 +114,32 @@ def main():
     overloaded["spare_001_low0"].append(moved)
     write_def(folder / "overloaded_tie.def", components, overloaded)
 
+    # an ECO takes the NAND2 of island 1 in place of u_nand_0, with its inputs moved from the tie net to q0 and q1
+    # and its output driving the inverter on a new net
+    used = {name: [pin for pin in net if pin[0] != "spare_001_cell01"] for name, net in nets.items()}
+    used["q0"].append(("spare_001_cell01", "A"))
+    used["q1"].append(("spare_001_cell01", "B"))
+    used["nand_y"].remove(("u_inv_0", "A"))
+    used["eco_y"] = [("spare_001_cell01", "Y"), ("u_inv_0", "A")]
+    write_def(folder / "used_spare.def", components, used)
+
+    # the same change with input B left on the tie net
+    half = {name: list(net) for name, net in used.items()}
+    half["q1"].remove(("spare_001_cell01", "B"))
+    half["spare_001_low0"].append(("spare_001_cell01", "B"))
+    write_def(folder / "used_tied_input.def", components, half)
+
+    # the same change with input B on no net
+    open_input = {name: list(net) for name, net in used.items()}
+    open_input["q1"].remove(("spare_001_cell01", "B"))
+    write_def(folder / "used_open_input.def", components, open_input)
+
+    # every cell of island 2 takes its inputs from q1, so the island has nothing left and no longer counts
+    # for the distance
+    used_up = {name: [pin for pin in net if not pin[0].startswith("spare_002_cell")] for name, net in nets.items()}
+    used_up["q1"] += [(f"spare_002_cell{index:02d}", pin) for index, (_, inputs) in enumerate(GATES) for pin in inputs]
+    write_def(folder / "island_used_up.def", components, used_up)
+
 
 if __name__ == "__main__":
     main()
