@@ -1125,8 +1125,8 @@ registers, the two new registers' own included.
      - ``a21oi_1``, ``inv_1``
      - the fifth term of ``irq``'s next state
    * - 010
-     - 2 ``nand2_1``, ``a21oi_1``, ``mux2_1``, 2 ``nor2_1``, ``o21ai_1``,
-       2 ``inv_1``
+     - 2 ``nand2_1``, ``a21oi_1``, ``mux2_1``, 2 ``nor2_1``, ``xor2_1``,
+       ``inv_1``
      - read data bits 0, 1 and 4 into the SPI bridge's read register
 
 Island 019 is the one next to the present IRQ registers and island 010 the one
@@ -1136,27 +1136,38 @@ needs. The read data bits are patched at the read register's input, so bit 0
 falls and bit 1 rises only when the register path answers at address 0, and
 bit 4 rises with IRQ_STATUS[4] or IRQ_ENABLE[4] only when it answers at address
 5 or 6. A ``mux2_1`` with its select on its own input 1 serves as an OR gate.
+Bit 0 of ID is 1 in that answer, so an XOR with the answer clears it and leaves
+every other read as it was, which keeps the fanout of the answer's net at
+eight.
 
-The two new registers take the clock net, reset net and scan enable of
-IRQ_STATUS[0]. Each is stitched into one of the three chains of 919 flops, by
-metal, next to a flop of the same clock domain, so the eight chains hold 919 or
-920 flops, as before. The tie connection of every used input is removed. No
-cell is added, moved, resized or removed.
+The three leaf nets of the present IRQ registers each drive eight clock pins,
+the Liberty fanout limit, so the two new registers take leaf 123 of the same
+core clock tree, which drove six, among them the drop flags that set
+IRQ_STATUS[0]. They take the reset net of IRQ_ENABLE[0] and the scan enable of
+IRQ_STATUS[3], which had room too. Each is stitched into one of the three
+chains of 919 flops, by metal, between two flops of the core clock domain, so
+the eight chains hold 919 or 920 flops. The tie connection of every used input
+is removed. No cell is added, moved, resized or removed.
 
 Routing
 -------
 
 The router moves neighbouring wires as it routes, even fixed ones. In a scratch
 session every net the edits did not touch therefore has its wiring held as
-special wiring, and only the 45 changed nets are routed, with the flow's layers
+special wiring, and only the 44 changed nets are routed, with the flow's layers
 and rules. Their new wiring is then copied into the edited DEF, in which every
 other net keeps release 1.1's wiring line for line. The metal fill is drawn
 afresh and the Activ and GatPoly fill, drawn from the placed cells alone, comes
 out as in release 1.1.
 
-The changed nets are routed on Metal1 to Metal5, so the ECO needs new masks for
-those metals and Via1 to Via4. TopMetal1, TopMetal2, TopVia1 and TopVia2 carry
-only the power grid and are held unchanged, as are every layer below Metal1.
+The changed nets are routed on Metal2 to Metal5, so the ECO needs new masks for
+those metals and Via1 to Via4, eight in all. TopMetal1, TopMetal2, TopVia1 and
+TopVia2, which carry only the power grid, are held unchanged, as is every layer
+below Metal1. Metal1's mask is unchanged too, because the changed nets reach it
+only through Via1 cuts whose enclosures lie within the cells' pins. Sign-off
+counts those enclosures as Metal1 wiring, so Metal1 is held by the project's
+per-layer comparison of the two GDS files, and sign-off holds the four top
+layers.
 
 Sign-off
 --------
@@ -1164,7 +1175,7 @@ Sign-off
 Release 1.2 has its own sign-off configuration with the same limits. Its
 ``[frozen]`` table starts from release 1.1's final database, rebuilt from the
 same commit, and keeps the base layers, the placement, the pins, their order
-and the outline, and the four top layers. Its own targets hold the cells added,
+and the outline, and the four top metal and via layers. Its own targets hold the cells added,
 removed, moved and resized at 0. The equivalence check compares the layout with
 the revised RTL synthesized afresh, and the RTL check with the revised RTL.
 

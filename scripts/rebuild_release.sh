@@ -9,7 +9,9 @@
 # The run repeats a release exactly only at the thread count it was built with (8 for releases
 # 1.0 and 1.1), which is the default. The final database is FOLDER/build/pdl_chip/5_fill.odb
 # (the router's) with 6_final.def and 6_final.odb beside it; the flow's own timing is in
-# FOLDER/build/pdl_chip/reports/6_final.rpt, and make's output in FOLDER/make.log.
+# FOLDER/build/pdl_chip/reports/6_final.rpt, and make's output in FOLDER/make.log. From release
+# 1.2 on, make handoff also runs the metal-only ECO on that database and writes its views in
+# FOLDER/build/eco/views.
 set -euo pipefail
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
@@ -47,3 +49,9 @@ if [ "$status" -ne 0 ]; then
 fi
 echo "final report: $folder/build/pdl_chip/reports/6_final.rpt"
 cat "$folder/build/pdl_chip/reports/6_final.rpt"
+for views in "$folder/build/pdl_chip/views" "$folder/build/eco/views"; do
+  if [ -f "$views/MANIFEST" ]; then
+    echo "$views/MANIFEST:"
+    cat "$views/MANIFEST"
+  fi
+done

@@ -14,7 +14,9 @@ gds = "build/eco/6_final.gds"
 # release 1.1's final database, rebuilt from this commit by the stages above
 start = "build/pdl_chip/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["Metal1", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+# Metal1's mask is unchanged too (the project's layer comparison of the two GDS files), but the new
+# Via1 cuts' enclosures count as Metal1 wiring here, so Metal1 is held by that comparison alone
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 reason = "a functional change on spare cells, made in the metal and via masks of the signal routing only"
 
 [[goal]]
