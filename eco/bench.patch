@@ -303,7 +303,7 @@
          count_before = count_bin(record, spi_command_time);
          count_after = count_bin(record, $realtime);
          if (int'(value) < count_before || int'(value) > count_after + 1)
-@@ -1080,11 +1113,46 @@
+@@ -1080,11 +1113,50 @@
      end
    endtask
  
@@ -344,13 +344,17 @@
 +      if (value != 32'(records_serviced))
 +        fail($sformatf("RECORDS reads %0d after IRQ_STATUS bit 4 was seen set %0d times", value, records_serviced));
 +      service_busy = 1'b0;
++      if (irq === 1'b1) begin
++        fail("irq is still high after a write of 1 to IRQ_STATUS bit 4");
++        break;
++      end
 +    end
 +  endtask
 +
    // findings R5 and S1: frames right after rst_n, rst_n inside a frame, cs_n half a period after the last edge
    task automatic test_spi_reset();
      logic [31:0] value;
-@@ -1242,6 +1310,8 @@
+@@ -1242,6 +1314,8 @@
      check_counters_zero("counter after the soft reset");
      expect_register(CTRL, 32'h7, "CTRL after the soft reset");
      expect_register(IRQ_ENABLE, 32'hF, "IRQ_ENABLE after the soft reset");
@@ -359,7 +363,7 @@
      cut_window = 1'b0;
      run_segment(2);
  
-@@ -1286,6 +1356,171 @@
+@@ -1286,6 +1360,171 @@
      end
    endtask
  
@@ -531,7 +535,7 @@
    // main
  
    initial begin
-@@ -1317,7 +1552,12 @@
+@@ -1317,7 +1556,12 @@
        "workload": test_workload();
        "spi_reset": test_spi_reset();
        "resets": test_resets();

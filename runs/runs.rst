@@ -130,3 +130,12 @@ Runs
      - 0
      - 863,507
      - r13_release.rst
+   * - 14
+     - release 1.2 ECO development: release 1.1 rebuilt from HEAD (same SHA-256 sums as run 13), the ECO stages, a whole sign-off of the ECO's second layout and its own checks
+     - +0.731 (sign-off)
+     - 0.000
+     - +0.054 (shift, fast)
+     - 0
+     - 0
+     - 863,507
+     - r14_eco.rst
