@@ -153,9 +153,15 @@ row for the ECO yet. Its figures:
 
 The power differs because the workload run now services every record's
 interrupt over SPI. The mutant draw follows each expression's text, and the
-patched register file moved it: the seven survivors are the present six under
-new numbers (7, 8, 19, 95, 101, 108) and mutant 109 in the peak finder, whose
-argument is in ``tb/README.rst``. No mutant of the changed lines survived.
+patched register file moved it. Six survivors are release 1.1's six under new
+numbers (7, 8, 19, 95, 101, 109). The seventh, 108, ignores ``dp_rst`` where
+the front end passes a sample on (``front_end.sv``, line 112). Release 1.1's
+run set the same mutant aside by proof, and here that proof ran out of time.
+``tb/README.rst`` now argues it: the one sample that the FIFO can still deliver
+in the first cycle of a soft reset only shifts the ring writer's four-sample
+register, which has no reset, and the next four samples replace it before it is
+written. No mutant of the changed lines survived; the one drawn there (91, the
+IRQ_ENABLE write condition stuck at 1) is caught by ``spi_reset``.
 
 The own checks on the ECO's layout (``make eco_checks``) passed 12 of 12:
 

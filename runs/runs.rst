@@ -139,3 +139,12 @@ Runs
      - 0
      - 863,507
      - r14_eco.rst
+   * - 15
+     - release 1.2: make signoff with --record (both configurations), make handoff and the ECO's release run from a clean checkout (commit 31398d6), and its rebuild
+     - +0.731 (sign-off)
+     - 0.000
+     - +0.054 (shift, fast)
+     - 0
+     - 0
+     - 863,507
+     - r15_release_1_2.rst

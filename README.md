@@ -10,7 +10,7 @@ PENNYROYAL-PDL is a three-channel partial-discharge locator for online cable mon
 
 The second picture shows the 62 spare-cell islands (red) over the standard-cell rows (blue) and the macros (grey). The third shows the wiring of the 44 nets that release 1.2's ECO changed (yellow) and the three islands whose cells it uses (green).
 
-**Release 1.2.** Release 1.2 adds IRQ_STATUS and IRQ_ENABLE bit 4, set when a record is accepted for sending, so that the host's controller can wake on each record, and reads ID as 0x50444C32 (interface specification, section Revision 1.2). It is a metal-only ECO on release 1.1's routed database, rebuilt from the same commit: 16 spare cells of three islands (the two new registers and 14 gates) are connected by new metal, and no cell is added, moved, resized or removed. The ECO changes the masks of Metal2 to Metal5 and Via1 to Via4. Every layer below them, Metal1, and the top metals and vias are unchanged, and so are the Activ and GatPoly fill. Release 1.1's RTL, bench and flow stay as they are; the revision's RTL, bench and model are patches in `eco/`, applied to a copy in the build folder, and the ECO stages, their netlist edits and their own sign-off configuration (`signoff/pdl_chip_eco.toml`) stand beside them. `make signoff` signs off release 1.1 and then release 1.2, each with the project's own checks. In run 14 the ECO's sign-off passed every check but the frozen layer Metal1, which sign-off counts the new Via1 enclosures against (the held layers are now the four top ones), and the record, which had no row yet; the release run is run 15.
+**Release 1.2.** Release 1.2 is built from commit 31398d6 and its figures come from run 15 (`runs/r15_release_1_2.rst`). From a clean checkout, `make signoff` gave SIGNOFF PASS for release 1.1 (`signoff/pdl_chip.toml`) and for release 1.2 (`signoff/pdl_chip_eco.toml`, its `[frozen]` table passing), with all eleven and twelve of the project's own checks passing, `make handoff` wrote both releases' views, and the release run (`signoff run signoff/pdl_chip_eco.toml --release`) gave SIGNOFF PASS. `bash scripts/rebuild_release.sh 31398d6 FOLDER` rebuilt both releases with the same SHA-256 sums. Release 1.2 adds IRQ_STATUS and IRQ_ENABLE bit 4, set when a record is accepted for sending, so that the host's controller can wake on each record, and reads ID as 0x50444C32 (interface specification, section Revision 1.2). It is a metal-only ECO on release 1.1's routed database, rebuilt from the same commit: 16 spare cells of three islands (the two new registers and 14 gates) are connected by new metal, and no cell is added, moved, resized or removed. The ECO changes the masks of Metal2 to Metal5 and Via1 to Via4. Every layer below them, Metal1, and the top metals and vias are unchanged, and so are the Activ and GatPoly fill. Release 1.1's RTL, bench and flow stay as they are; the revision's RTL, bench and model are patches in `eco/`, applied to a copy in the build folder, and the ECO stages, their netlist edits (`eco/edits.tcl`) and their own sign-off configuration stand beside them. `make signoff` signs off release 1.1 and then release 1.2, each with the project's own checks.
 
 **Release 1.1.** Release 1.1 is built from commit 951b2f9 and its figures come from run 13 (`runs/r13_release.rst`). From a clean checkout, `make signoff` gave SIGNOFF PASS with all eleven of the project's own checks passing, `make handoff` wrote the hand-off views, and the release run (`signoff run signoff/pdl_chip.toml --release`) gave SIGNOFF PASS. Nothing stands in `signoff/pending`. Release 1.1 adds 62 islands of spare cells to the base layers (2.25% of the logic cell area, every row position within 145.9 um of an island), so that a later functional change needs only new metal masks, and makes the Activ and GatPoly fill independent of the routing. It also limits every clock network to a 0.35 ns transition, and times each SRAM read path as built, as the plan now asks: every read path keeps positive setup slack at the slow corner with all extracted capacitance raised by 20%, the worst by +0.613 ns. The function is that of release 1.0.
 
@@ -22,7 +22,7 @@ The RTL is frozen, and so is the outline derived from it: 634,020 um2 of standar
 |---|---|---|---|
 | 1.0 | 39a83a4 | 10 | First release: the whole flow from RTL to the GDS with seal ring and fill, sign-off and hand-off views |
 | 1.1 | 951b2f9 | 13 | Spare-cell islands in the base layers; Activ and GatPoly fill from the placed cells alone; GDS written without dates; a 0.35 ns clock transition limit with the tree's leaves aimed at 92.5 ps; the clock trunk kept to Metal5; SRAM read paths timed as built at +20% capacitance |
-| 1.2 | see run 15 | 15 | Metal-only ECO on release 1.1: IRQ_STATUS and IRQ_ENABLE bit 4 for accepted records, ID 0x50444C32; 16 spare cells used, masks Metal2 to Metal5 and Via1 to Via4 |
+| 1.2 | 31398d6 | 15 | Metal-only ECO on release 1.1: IRQ_STATUS and IRQ_ENABLE bit 4 for accepted records, ID 0x50444C32; 16 spare cells used, masks Metal2 to Metal5 and Via1 to Via4 |
 
 Every release rebuilds from its commit in a folder of its own with `bash scripts/rebuild_release.sh COMMIT FOLDER`, which runs that commit's `make handoff` (integration notes, section Rebuilding a release). Release 1.0 rebuilt this way gave the same database and views as run 10, and a GDS equal to it apart from its dates (run 11). Release 1.1 rebuilt this way gave views and a GDS with the same SHA-256 sums as run 13. A metal-only ECO starts from the database of the release it changes, rebuilt this way.
 
@@ -58,34 +58,35 @@ Every figure comes from commit 951b2f9 unless the run column names another.
 
 ### Release 1.2, the ECO
 
-The same limits apply (`signoff/pdl_chip_eco.toml` includes the same limits file), with the ECO's own targets on sign-off's frozen figures. Figures are from run 14, the ECO's development run, on release 1.1 rebuilt from HEAD.
+The same limits apply (`signoff/pdl_chip_eco.toml` includes the same limits file), with the ECO's own targets on sign-off's frozen figures. Every figure comes from commit 31398d6 (run 15); run 14, the ECO's development run, gave the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added, removed, moved, resized (sign-off's frozen figures) | 0 each | 0, 0, 0, 0; 44 nets rerouted | 14 |
-| Base layers, placement, pins, pin order, outline (frozen) | unchanged | unchanged | 14 |
-| TopMetal1, TopVia1, TopMetal2, TopVia2 (frozen layers) | unchanged | unchanged | 14 |
-| Per-layer XOR against release 1.1's GDS (own check) | no base layer, Metal1 or top layer differs | 12 of 57 layers differ, all on Metal2 to Metal5 and Via1 to Via4 (8 masks) | 14 |
-| Equivalence with the revised RTL synthesized afresh; RTL check | pass | pass | 14 |
-| Setup, every mode and corner | slack 0 or more | +0.731 ns (func, slow corner) | 14 |
-| Hold, every mode and corner | slack 0 or more | +0.054 ns (shift, fast corner) | 14 |
-| Hold in scan capture, every corner (own check) | slack 0 or more | +0.028 ns (fast corner) | 14 |
-| SRAM read paths at +20% capacitance (own check) | slack above 0 | +0.613 ns worst | 14 |
-| Core clock insertion and skew, slow corner (own check) | 3.5 ns and 0.6 ns | 2.602 ns and 0.469 ns; the new registers at 2.553 ns, the IRQ registers at 2.488 to 2.497 ns | 14 |
-| Spare cells (own check) | unused spares 1% to 3% of the logic cell area, within about 150 um of every row position | 16 used in islands 010, 019 and 024; 18,754 um2 unused, 2.22%, 145.9 um | 14 |
-| Scan shift and four-state reset (own checks) | pass | 8 chains of 919 to 920 flops; no unknown control output | 14 |
-| Static IR drop per rail at 1.25 times the workload | 2% | VDD 0.61%, VSS 0.37% | 14 |
-| Supply current density at 1.25 times the workload current (own check) | under 60% of the LEF DC limit | 38.6% worst (Metal1) | 14 |
-| Power at the workload | none | 66.2 mW typical | 14 |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | 14 |
-| Coverage, lines and branches | 90% | 99.33% / 97.39% | 14 |
-| DRC and LVS of the final GDS with seal ring and fill | clean | clean | 14 |
+| Cells added, removed, moved, resized (sign-off's frozen figures) | 0 each | 0, 0, 0, 0; 44 nets rerouted | 15 |
+| Base layers, placement, pins, pin order, outline (frozen) | unchanged | unchanged | 15 |
+| TopMetal1, TopVia1, TopMetal2, TopVia2 (frozen layers) | unchanged | unchanged | 15 |
+| Per-layer XOR against release 1.1's GDS (own check) | no base layer, Metal1 or top layer differs | 12 of 57 layers differ, all on Metal2 to Metal5 and Via1 to Via4 (8 masks) | 15 |
+| Equivalence with the revised RTL synthesized afresh; RTL check | pass | pass | 15 |
+| Setup, every mode and corner | slack 0 or more | +0.731 ns (func, slow corner) | 15 |
+| Hold, every mode and corner | slack 0 or more | +0.054 ns (shift, fast corner) | 15 |
+| Hold in scan capture, every corner (own check) | slack 0 or more | +0.028 ns (fast corner) | 15 |
+| SRAM read paths at +20% capacitance (own check) | slack above 0 | +0.613 ns worst | 15 |
+| Core clock insertion and skew, slow corner (own check) | 3.5 ns and 0.6 ns | 2.602 ns and 0.469 ns; the new registers at 2.553 ns, the IRQ registers at 2.488 to 2.497 ns | 15 |
+| Spare cells (own check) | unused spares 1% to 3% of the logic cell area, within about 150 um of every row position | 16 used in islands 010, 019 and 024; 18,754 um2 unused, 2.22%, 145.9 um | 15 |
+| Scan shift and four-state reset (own checks) | pass | 8 chains of 919 to 920 flops; no unknown control output | 15 |
+| Static IR drop per rail at 1.25 times the workload | 2% | VDD 0.61%, VSS 0.37% | 15 |
+| Supply current density at 1.25 times the workload current (own check) | under 60% of the LEF DC limit | 38.6% worst (Metal1) | 15 |
+| Power at the workload | none | 66.2 mW typical | 15 |
+| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | 15 |
+| Coverage, lines and branches | 90% | 99.33% / 97.39% | 15 |
+| DRC and LVS of the final GDS with seal ring and fill | clean | clean | 15 |
+| The kit's full deck with its extra rules, run once on the GDS | markers fixed or listed | standard rules: 7,180 off-grid Metal1 pin markers in the kit's SRAM macros and seal ring and the 876 bond-pad markers, all in the kit's layouts; the extra rules had not ended after 3.4 hours (open) | 15 |
 
 The limits are the specification's and stand in `signoff/pdl_chip.limits.toml`. Each figure names the record in `runs/` that made it, and `runs/runs.rst` lists every run. The power and electromigration report is `doc/power_em.rst`.
 
 The Activ, GatPoly and metal fill is added to the GDS only, so timing, power, drop and current density are extracted without its coupling and load. Its effect on timing is an estimate, not an extraction. With every extracted capacitance raised by 10% and by 20%, setup falls from +0.465 to +0.341 and +0.217 ns, and hold stays at +0.028 to +0.030 ns (the project's own timing of run 13's sign-off parasitics, with the kit's Liberty, which reads up to 0.34 ns below sign-off's on the correlator's accumulate paths and 0.026 ns below it on hold). The SRAM read paths are judged on the same basis at +20%. The fill overlaps 5% to 30% of the routed wire area of Metal2 to Metal5 on the layers above and below, and lies within 2 um beside 57% to 77% of it (`scripts/fill_overlap.py` on run 13's GDS).
 
-Open: six mutants that stay uncaught, of which `tb/README.rst` argues why no test at the pins can catch them.
+Open: the result of the kit's extra DRC rules on release 1.2 (run 15). Six mutants stay uncaught in release 1.1's draw and seven in release 1.2's, and `tb/README.rst` argues for each why no test at the pins can catch it. The seventh (108, `dp_rst` ignored where the front end passes a sample on) was set aside by sign-off's proof in release 1.1's run and is argued, not proved.
 
 ## Test
 
