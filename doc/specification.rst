@@ -1179,6 +1179,14 @@ and the outline, and the four top metal and via layers. Its own targets hold the
 removed, moved and resized at 0. The equivalence check compares the layout with
 the revised RTL synthesized afresh, and the RTL check with the revised RTL.
 
+The bench and the model are patched with the RTL. The ``registers`` run tests
+each rule of bit 4, with a clear placed in the cycle of an acceptance and one
+and two cycles either side of it, the ``resets`` run checks that the soft reset
+leaves the bit set, and the ``workload`` run services every record's interrupt
+and counts the services against RECORDS, which must be equal. The project's own
+checks run on the ECO's layout as on release 1.1's, and a per-layer comparison
+of the two GDS files adds the layers that must not change.
+
 
 Verification
 ============
