@@ -8,16 +8,23 @@ placed=build/pdl_chip/4_place.def
 passed=0
 failed=0
 
+mkdir -p build/ci
+verdicts=()
+
+# each step's output goes to the console and to build/ci/NAME.log; the summary at the end
+# repeats the verdict of every step and the last lines of any that failed
 step() {
   local name=$1
   shift
   echo "== $name: $*"
   local start=$SECONDS
-  if "$@"; then
+  if "$@" 2>&1 | tee "build/ci/$name.log"; [ "${PIPESTATUS[0]}" -eq 0 ]; then
     passed=$((passed + 1))
+    verdicts+=("passed  $name ($((SECONDS - start)) s)")
     echo "== $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
+    verdicts+=("FAILED  $name ($((SECONDS - start)) s)")
     echo "== $name FAILED in $((SECONDS - start)) s"
   fi
 }
@@ -36,5 +43,17 @@ step layer_compare_cases python3 -m pytest -q -p no:cacheprovider scripts/test_c
 step eco_source make eco_src
 step eco_function signoff run signoff/pdl_chip_eco.toml --only design,bench,mutants,coverage -j 8
 
+echo "== summary"
+printf '%s\n' "${verdicts[@]}"
+for line in "${verdicts[@]}"; do
+  case $line in
+    FAILED*)
+      name=${line#FAILED  }
+      name=${name%% *}
+      echo "== last lines of $name (build/ci/$name.log)"
+      tail -n 40 "build/ci/$name.log"
+      ;;
+  esac
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
