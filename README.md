@@ -94,7 +94,7 @@ Open: the result of the kit's extra DRC rules on release 1.2 (run 15). Six mutan
 bash scripts/ci.sh
 ```
 
-This runs the sign-off of the RTL and testbench with mutants and coverage, the flow through placement, the test of the base-layer fill against a copy without routing, the equivalence check of the placed netlist against the RTL, the early sign-off of the placed design, the project's floorplan and scan check on it, each own check on its bad inputs (among them the spare-cell check on the placed chip and on a copy with one island removed, and the layer comparison on small GDS files with a moved shape), and the same bench checks on release 1.2's patched RTL, bench and model, and ends with a line `N passed, N failed`.
+This runs the sign-off of the RTL and testbench with mutants and coverage, the flow through placement, the test of the base-layer fill against a copy without routing, the equivalence check of the placed netlist against the RTL, the early sign-off of the placed design, the project's floorplan and scan check on it, each own check on its bad inputs (among them the spare-cell check on the placed chip and on a copy with one island removed, and the layer comparison on small GDS files with a moved shape), and the same bench checks on release 1.2's patched RTL, bench and model, and ends with every step's verdict, the last 40 lines of any step that failed (each step's whole output is in `build/ci/`), and a line `N passed, N failed`. `.ci/run` installs the Python packages the project's checks import (pytest, numpy and klayout, at pinned versions) and then runs it.
 
 `make signoff` rebuilds the chip from a clean checkout to the GDS with seal ring and fill, runs release 1.2's ECO stages on it, and runs the whole sign-off and the project's own checks (`scripts/own_checks.sh`) on release 1.1 and then on release 1.2; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make eco_layout` runs the ECO stages alone (`build/eco/`) and `make eco_checks` the own checks on their layout. `make base_fill_test` runs the base-layer fill test on the routed chip. `make handoff` writes the hand-off views of release 1.1 into `build/pdl_chip/views/` and of release 1.2 into `build/eco/views/`, listed in the integration notes.
 
