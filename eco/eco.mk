@@ -77,13 +77,20 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.def
 	openroad -no_init -exit $(ECO_DIR)/6_final_odb.tcl > $(ECO_LOGS)/6_final_odb.log 2>&1 || { tail $(ECO_LOGS)/6_final_odb.log; rm -f $@; exit 1; }
 
 # the GDS, with the metal fill drawn afresh and the base fill from the unchanged cells
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
+$(ECO_DIR)/6_final.stream.gds: $(ECO_DIR)/6_final.def flow/gds.py
 	@mkdir -p $(ECO_LOGS)
 	@echo "eco 6_final_gds: log in $(ECO_LOGS)/6_final_gds.log"
 	@python3 flow/gds.py --def $(ECO_DIR)/6_final.def --top $(DESIGN) --map $(LAYER_MAP) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
 	  --output $@ --report $(ECO_DIR)/6_final_gds.rpt --picture $(ECO_DIR)/6_final_corner.png \
 	  > $(ECO_LOGS)/6_final_gds.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_final_gds.log; rm -f $@; exit 1; }
+
+# the second metal fill held to the kit's filler space (MxFil.b): squares of neighbouring gaps that
+# the stream's second pass put closer than 0.42 um are taken out; Metal2 to Metal5 change anyway
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.stream.gds eco/fill_space.py
+	@echo "eco 6_final_fill_space: log in $(ECO_LOGS)/6_final_fill_space.log"
+	@python3 eco/fill_space.py $< --top $(DESIGN) --output $@ --report $(ECO_DIR)/6_final_fill_space.rpt \
+	  > $(ECO_LOGS)/6_final_fill_space.log 2>&1 || { tail -n 20 $(ECO_LOGS)/6_final_fill_space.log; rm -f $@; exit 1; }
 
 # the project's own checks on the ECO's layout, with the layers that the ECO must leave as they are
 ECO_HELD_LAYERS := Metal1 TopMetal1 TopVia1 TopMetal2 TopVia2

@@ -38,6 +38,7 @@ step floorplan python3 scripts/check_floorplan.py "$placed" --settings flow/sett
 step floorplan_cases python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
 step check_cases python3 scripts/test_checks.py --out build/checks/cases --placed "$placed"
 step layer_compare_cases python3 -m pytest -q -p no:cacheprovider scripts/test_compare_layers.py
+step fill_space_cases python3 -m pytest -q -p no:cacheprovider eco/test_fill_space.py
 
 # release 1.2: the revised RTL, bench and model, patched into a copy, through the same bench checks
 step eco_source make eco_src
