@@ -1158,7 +1158,11 @@ special wiring, and only the 44 changed nets are routed, with the flow's layers
 and rules. Their new wiring is then copied into the edited DEF, in which every
 other net keeps release 1.1's wiring line for line. The metal fill is drawn
 afresh and the Activ and GatPoly fill, drawn from the placed cells alone, comes
-out as in release 1.1.
+out as in release 1.1. A stage after the stream then takes out each square of
+the second metal fill that stands closer than the kit's filler space (0.42 um)
+to another. The stream aligns the squares of each gap on an origin of its own,
+so squares of neighbouring gaps can come too close; release 1.1's GDS has 1,331
+such markers under the kit's extra rules, and release 1.2's has none.
 
 The changed nets are routed on Metal2 to Metal5, so the ECO needs new masks for
 those metals and Via1 to Via4, eight in all. TopMetal1, TopMetal2, TopVia1 and
