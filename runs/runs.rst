@@ -148,3 +148,12 @@ Runs
      - 0
      - 863,507
      - r15_release_1_2.rst
+   * - 16
+     - the kit's extra DRC rules through sign-off's drc; release 1.2 rebuilt with the fill-space stage from a clean checkout (commit d85fe56), signed off with --record, its own checks, views and the release run
+     - +0.731 (sign-off)
+     - 0.000
+     - +0.054 (shift, fast)
+     - 0
+     - 0 in sign-off; extra rules: Pad.dR 70 (recommended rule, listed)
+     - 863,507
+     - r16_release_1_2_fill.rst
