@@ -137,9 +137,9 @@ and Via1 to Via4, and no base layer, Metal1 or top layer.
 CI
 --
 
-The CI run of the previous stop failed with one step of eleven, after 1,196
-seconds; the part of its output that was kept shows ten steps passing and not
-the failing one. ``.ci/run`` on clean clones of 5e17dbb and of the commits of
+An earlier CI run, on commit 5e17dbb, failed with one step of eleven, after
+1,196 seconds; the part of its output that was kept shows ten steps passing and
+not the failing one. ``.ci/run`` on clean clones of 5e17dbb and of the commits of
 this run passed every step four times here, each with an empty home folder,
 three of them at the path that CI uses. The failing step is not known. ``scripts/ci.sh`` now
 ends with every step's verdict and the last 40 lines of any step that failed,
