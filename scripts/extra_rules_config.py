@@ -48,6 +48,9 @@ def main():
     if common.count(OFF) != 1:
         print(f"extra_rules_config: {COMMON} does not hold '{OFF}' exactly once")
         return 1
+    # the configuration's own name, which would otherwise follow the written file's
+    if not any(line.startswith("name") for line in head):
+        head = [f'name = "{args.config.stem}"', *head]
     text = "\n".join([
         f"# written by scripts/extra_rules_config.py from {args.config} and {COMMON}: the kit's extra DRC rules on",
         f'include = ["{LIMITS}"]',
