@@ -43,8 +43,10 @@ first leaves, with ``fill_region`` and no origin, which aligns the squares of
 each gap on an origin of its own. Squares of two gaps that lie close together
 can then stand anywhere from 0.42 um down to 0.01 um apart. A replay of one 200 um tile of
 Metal4 showed 15 such markers, all within the second pass and none between the
-passes or across tile edges. Release 1.1's GDS (run 13) has the same fault,
-with 103, 322, 530 and 376 markers on Metal2 to Metal5.
+passes or across tile edges. Release 1.1's GDS has the same fault. The extra
+rules on it (SHA-256 00407ce0..., run 13's; a configuration written the same way
+from ``signoff/pdl_chip.toml``, 43 minutes) gave 103, 322, 530 and 376 markers
+on Metal2 to Metal5 and the same 70 Pad.dR markers, and nothing else.
 
 The flow script stays as release 1.1 was built, so that release rebuilds with
 the same sums. Release 1.2 changes the masks of Metal2 to Metal5 anyway, so its
