@@ -44,7 +44,6 @@ export RTL_SOURCES
 
 include tools/tools.mk
 include flow/backend.mk
-include eco/eco.mk
 
 .PHONY: all synth floorplan pdn spares place picture signoff checks clean FORCE
 all: place
@@ -116,15 +115,12 @@ $(RESULTS)/%.png: $(RESULTS)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl \
 	  > $(LOGS)/$*_image.log 2>&1
 
-# the sign-off command, then the project's own checks on what it does not measure, for release
-# 1.1 and then for its ECO, release 1.2; every step runs even when an earlier one fails, and make
-# fails if any did (SIGNOFF_ARGS=--record renews runs/signoff.csv)
-signoff: gds finish eco_layout eco_synth eco_src
+# the sign-off command, then the project's own checks on what it does not measure; both run even
+# when the first fails, and make fails if either did (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+signoff: gds finish
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	bash scripts/own_checks.sh || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(ECO_CHECKS) bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
 checks:

@@ -280,8 +280,8 @@ DROPPED_LATE, SEARCHES and RECORDS) are also cleared by the soft reset.
    * - 0x000
      - ID
      - RO
-     - 0x50444C31
-     - chip identifier
+     - 0x50444C32
+     - register map identifier, see `Identification`_
    * - 0x001
      - CONFIG
      - RO
@@ -306,12 +306,12 @@ DROPPED_LATE, SEARCHES and RECORDS) are also cleared by the soft reset.
      - IRQ_STATUS
      - W1C
      - 0x00000000
-     - interrupt sources, see `Interrupts`_
+     - ``[4:0]`` interrupt sources, see `Interrupts`_
    * - 0x006
      - IRQ_ENABLE
      - RW
      - 0x00000000
-     - same bits as IRQ_STATUS
+     - ``[4:0]`` enables, same bits as IRQ_STATUS
    * - 0x008 + c
      - THRESHOLD[c]
      - RW
@@ -451,13 +451,23 @@ Interrupts
      - saturation
      - an update leaves a charge bin at 0xFFFFFFFF or a count bin at 0xFFFF,
        also when the bin was already saturated
+   * - 4
+     - record
+     - a record is accepted for sending, in the cycle in which RECORDS
+       advances, calibration records included
 
-A source sets its IRQ_STATUS bit whether or not it is enabled. ``irq`` is high
-while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit, and it is
-driven from a flop updated in the same cycle as IRQ_STATUS. Writing 1 to an
-IRQ_STATUS bit clears it, and writing 0 leaves it. A source that fires in the
-same cycle as the write that clears its bit leaves the bit set. IRQ_STATUS is
-not cleared by the soft reset.
+Bits 31:5 of IRQ_STATUS and IRQ_ENABLE read 0. A source sets its IRQ_STATUS
+bit whether or not it is enabled. ``irq`` is high while any IRQ_STATUS bit is
+set together with its IRQ_ENABLE bit, and it is driven from a flop updated in
+the same cycle as IRQ_STATUS. Writing 1 to an IRQ_STATUS bit clears it, and
+writing 0 leaves it. A source that fires in the same cycle as the write that
+clears its bit leaves the bit set, so a record accepted in the cycle of the
+write that clears bit 4 leaves bit 4 set. IRQ_STATUS is not cleared by the
+soft reset.
+
+The record interrupt lets the host's controller wake on each record instead of
+polling RECORDS. A host that leaves IRQ_ENABLE bit 4 at 0, its reset value,
+sees ``irq`` from bits 0 to 3 alone.
 
 
 Histograms
@@ -580,52 +590,12 @@ because the soft reset is started by a write and lasts 139 ns, while the next
 read command takes at least 640 ns.
 
 
-Revision 1.2
-============
+Identification
+==============
 
-The board's host reads the event records through a small controller, which
-should wake on each record instead of polling RECORDS, and software must be able
-to tell the revised part from release 1.1. Release 1.2 therefore adds a fifth
-interrupt source and a new identifier. Everything else in this specification
-holds for both releases.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 52
-
-   * - Register
-     - Release 1.1
-     - Release 1.2
-   * - ID (0x000)
-     - 0x50444C31
-     - 0x50444C32
-   * - IRQ_STATUS (0x005)
-     - bits 3:0, bits 31:4 read 0
-     - bits 4:0, bits 31:5 read 0
-   * - IRQ_ENABLE (0x006)
-     - bits 3:0, bits 31:4 read 0
-     - bits 4:0, bits 31:5 read 0
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 26 64
-
-   * - Bit
-     - Source
-     - Set when
-   * - 4
-     - record
-     - a record is accepted for sending, in the cycle in which RECORDS
-       advances, calibration records included
-
-Bit 4 behaves like bits 0 to 3. It is set whether or not it is enabled,
-cleared by writing 1, stays set when a record is accepted in the same cycle as
-the write that clears it, and is not cleared by the soft reset. IRQ_ENABLE bit
-4 is its enable. ``irq`` is high while any of the five IRQ_STATUS bits is set
-together with its IRQ_ENABLE bit, and is still driven from a flop updated in the
-same cycle as IRQ_STATUS. CONFIG and every other register read as in release
-1.1.
-
-A host that must know which release it talks to reads ID. A host written for
-release 1.1 that leaves bit 4 of IRQ_ENABLE at 0 sees ``irq`` as before, since
-the bit is 0 after reset.
+ID identifies the register map, not the layout. Releases 1.2 and 2.0 read
+0x50444C32, because release 2.0 keeps the register map and function of release
+1.2 exactly and changes only the implementation. A host tells release 1.2 from
+release 2.0 only by the package marking. Releases 1.0 and 1.1 read 0x50444C31
+and have no record interrupt, so bits 31:4 of their IRQ_STATUS and IRQ_ENABLE
+read 0.

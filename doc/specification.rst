@@ -497,6 +497,44 @@ a histogram read that arrives as a soft reset begins. It takes three cycles to
 synchronize, 16 cycles of soft reset and the histogram read path, which is
 budgeted at 8 cycles, so 27 cycles (235 ns) in all.
 
+Register file
+-------------
+
+``register_file`` holds the settings, the counters, the soft reset and the
+interrupt registers. The five interrupt sources come from these signals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - Bit
+     - Source
+     - Event
+   * - 0
+     - drop
+     - ``dropped_full`` or ``dropped_late`` of any channel
+   * - 1
+     - calibration
+     - ``cal_event`` of any channel
+   * - 2
+     - clear done
+     - ``hist_clear_done`` of any channel
+   * - 3
+     - saturation
+     - ``hist_sat`` of any channel
+   * - 4
+     - record
+     - ``record_accepted & ~dp_rst``
+
+The record source is true in exactly the cycles in which RECORDS advances,
+calibration records included, because RECORDS is held at 0 during a soft reset.
+In every cycle the next IRQ_STATUS is the present one less the bits written 1
+in that cycle, ORed with the cycle's events, so an event wins over a clear of
+its bit in the same cycle. ``irq`` is a flop loaded with the OR of the next
+IRQ_STATUS masked by the next IRQ_ENABLE, so it changes in the same cycle as
+IRQ_STATUS. ``rst_n`` resets IRQ_STATUS, IRQ_ENABLE and ``irq``, and the soft
+reset reaches none of them.
+
 
 Search timing
 =============
@@ -1079,117 +1117,50 @@ the seal ring alone, never from routing, so a change in the metal layers leaves
 it as it is.
 
 
-Revision 1.2
-============
+Fill
+====
 
-The board's host reads the event records through a small controller, which
-should wake on each record instead of polling RECORDS, and software must be able
-to tell the revised part from release 1.1. Release 1.2 adds IRQ_STATUS and
-IRQ_ENABLE bit 4, set when a record is accepted for sending, and reads ID as
-0x50444C32 (PENNYROYAL-PDL interface specification, section Revision 1.2). The
-rest of the function is that of release 1.1.
+The GDS stage adds the fill to the GDS alone, after the seal ring, so the
+database from which sign-off extracts and times holds none of it. Its load on
+the SRAM read paths is covered by the 20% capacitance margin (see Memories).
+The Activ and GatPoly fill is drawn from the placed cells, macros and pads and
+the seal ring (see Spare cells). The kit's fill script draws the first metal
+fill, and a second metal fill then fills the gaps that it leaves between routes
+on Metal2 to Metal5. The second fill uses squares of 1 um that stand 0.42 um
+from each other and from the metal and 1 um from TRANS and the outlines of
+macros and pads, and is drawn in tiles of 200 um.
 
-The change is a metal-only ECO on release 1.1's routed database, so the base
-layers and their masks stay those of release 1.1. The RTL, bench, model and flow
-of release 1.1 stay as they are and still rebuild its database. The revision's
-RTL, bench and model changes are patches in ``eco/``, which the build applies to
-a copy, and the layout change is a script of netlist edits on spare cells, in
-the same folder.
+The second fill is drawn in two passes on grids fixed to the die, both at a
+pitch of 1.42 um. The first pass fills every gap on one grid. The second fills
+what the first leaves, kept 0.42 um from its squares, on a grid offset by half
+a pitch in both directions. Squares of one grid stand at least 0.42 um apart
+wherever their gaps lie, and the second pass keeps 0.42 um from the first, so
+every pair of squares keeps the kit's filler space (0.42 um, rules M2Fil.b to
+M5Fil.b). A grid of its own for each gap would not ensure this between
+neighbouring gaps. A check after the stream (``scripts/check_fill_space.py``)
+measures the space between every filler shape of Metal2 to Metal5 in the whole
+layout, the kit's filler cells included. It fails the GDS stage on any pair
+closer than 0.42 um, or when the fill cell is missing or empty or holds
+anything but boxes.
 
-In the RTL the new source is ``record_accepted & ~dp_rst``, which is true in
-exactly the cycles in which RECORDS advances, and bit 4 joins bits 0 to 3 in
-the write, read and ``irq`` logic.
 
-Netlist edits
--------------
+Releases
+========
 
-Release 1.1's netlist already holds every term the change needs: the address
-decodes of ID, IRQ_STATUS and IRQ_ENABLE, the write strobes of the two IRQ
-registers, the register path's answer to a bus request, bit 4 of the write data
-and the record acceptance outside the soft reset. They were found by
-simulating the netlist's logic cones against these functions. The new logic
-takes its inputs from those nets and drives the inputs of four existing
-registers, the two new registers' own included.
+Releases 1.0 and 1.1 are base releases, built from the RTL through the whole
+flow. Release 1.1 added the spare cells to the base layers and kept the
+function of release 1.0. Release 1.2 was a metal-only ECO on release 1.1's
+routed database. It added the record interrupt and ID 0x50444C32 by connecting
+16 spare cells of three islands with new wiring, and changed only the masks
+Metal2 to Metal5 and Via1 to Via4. Its function is now in the sources, and the
+next base release, 2.0, keeps it with the same register map.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 56
-
-   * - Island
-     - Cells used
-     - Function
-   * - 019
-     - 2 ``sdfrbpq_1``, ``mux2_1``, ``nand2_1``, ``a21oi_1``, ``inv_1``
-     - IRQ_STATUS[4] and IRQ_ENABLE[4], their next state
-   * - 024
-     - ``a21oi_1``, ``inv_1``
-     - the fifth term of ``irq``'s next state
-   * - 010
-     - 2 ``nand2_1``, ``a21oi_1``, ``mux2_1``, 2 ``nor2_1``, ``xor2_1``,
-       ``inv_1``
-     - read data bits 0, 1 and 4 into the SPI bridge's read register
-
-Island 019 is the one next to the present IRQ registers and island 010 the one
-next to the bridge's read register, and both are among the islands nearest the
-register file. Island 024 supplies the second ``a21oi_1`` that the ``irq`` term
-needs. The read data bits are patched at the read register's input, so bit 0
-falls and bit 1 rises only when the register path answers at address 0, and
-bit 4 rises with IRQ_STATUS[4] or IRQ_ENABLE[4] only when it answers at address
-5 or 6. A ``mux2_1`` with its select on its own input 1 serves as an OR gate.
-Bit 0 of ID is 1 in that answer, so an XOR with the answer clears it and leaves
-every other read as it was, which keeps the fanout of the answer's net at
-eight.
-
-The three leaf nets of the present IRQ registers each drive eight clock pins,
-the Liberty fanout limit, so the two new registers take leaf 123 of the same
-core clock tree, which drove six, among them the drop flags that set
-IRQ_STATUS[0]. They take the reset net of IRQ_ENABLE[0] and the scan enable of
-IRQ_STATUS[3], which had room too. Each is stitched into one of the three
-chains of 919 flops, by metal, between two flops of the core clock domain, so
-the eight chains hold 919 or 920 flops. The tie connection of every used input
-is removed. No cell is added, moved, resized or removed.
-
-Routing
--------
-
-The router moves neighbouring wires as it routes, even fixed ones. In a scratch
-session every net the edits did not touch therefore has its wiring held as
-special wiring, and only the 44 changed nets are routed, with the flow's layers
-and rules. Their new wiring is then copied into the edited DEF, in which every
-other net keeps release 1.1's wiring line for line. The metal fill is drawn
-afresh and the Activ and GatPoly fill, drawn from the placed cells alone, comes
-out as in release 1.1. A stage after the stream then takes out each square of
-the second metal fill that stands closer than the kit's filler space (0.42 um)
-to another. The stream aligns the squares of each gap on an origin of its own,
-so squares of neighbouring gaps can come too close; release 1.1's GDS has 1,331
-such markers under the kit's extra rules, and release 1.2's has none.
-
-The changed nets are routed on Metal2 to Metal5, so the ECO needs new masks for
-those metals and Via1 to Via4, eight in all. TopMetal1, TopMetal2, TopVia1 and
-TopVia2, which carry only the power grid, are held unchanged, as is every layer
-below Metal1. Metal1's mask is unchanged too, because the changed nets reach it
-only through Via1 cuts whose enclosures lie within the cells' pins. Sign-off
-counts those enclosures as Metal1 wiring, so Metal1 is held by the project's
-per-layer comparison of the two GDS files, and sign-off holds the four top
-layers.
-
-Sign-off
---------
-
-Release 1.2 has its own sign-off configuration with the same limits. Its
-``[frozen]`` table starts from release 1.1's final database, rebuilt from the
-same commit, and keeps the base layers, the placement, the pins, their order
-and the outline, and the four top metal and via layers. Its own targets hold the cells added,
-removed, moved and resized at 0. The equivalence check compares the layout with
-the revised RTL synthesized afresh, and the RTL check with the revised RTL.
-
-The bench and the model are patched with the RTL. The ``registers`` run tests
-each rule of bit 4, with a clear placed in the cycle of an acceptance and one
-and two cycles either side of it, the ``resets`` run checks that the soft reset
-leaves the bit set, and the ``workload`` run services every record's interrupt
-and counts the services against RECORDS, which must be equal. The project's own
-checks run on the ECO's layout as on release 1.1's, and a per-layer comparison
-of the two GDS files adds the layers that must not change.
+Release 1.2's GDS stage removed the squares of the second metal fill that stood
+closer than 0.42 um to another, because the fill of that time aligned the
+squares of each gap on an origin of its own and neighbouring gaps could come
+too close. Release 1.1's GDS keeps such pairs (PENNYROYAL-PDL integration
+notes, section Hand-off views). The GDS stage now avoids them by aligning the
+fill on grids fixed to the die (see Fill).
 
 
 Verification
@@ -1216,7 +1187,8 @@ invariant in the interface specification. Its runs are selected by plusarg.
        fills the queue and leaves entries that expire together
    * - ``+test=workload``
      - the peak workload, search cycles against the limit, matched pairs per
-       second
+       second, and every record interrupt serviced and counted against
+       RECORDS, which must be equal
    * - ``+test=saturation``
      - baseline 88 codes off centre and a pulse to the far rail, charge and
        flags
@@ -1233,7 +1205,8 @@ invariant in the interface specification. Its runs are selected by plusarg.
        wait for a whole search, is dropped as late
    * - ``+test=resets``
      - each reset alone in mid-traffic at its minimum length, together, and an
-       access in the first cycle after each
+       access in the first cycle after each, and the record interrupt left set
+       by the soft reset
    * - ``+test=histogram``
      - back-to-back updates to one bin, a clear during updates, readout order,
        and 256 matched pairs of channel C into one bin, which sets count bit 8
@@ -1242,5 +1215,7 @@ invariant in the interface specification. Its runs are selected by plusarg.
        one core cycle apart around channel A calibration updates
    * - ``+test=registers``
      - THRESHOLD, CH_ENABLE, DEAD_TIME at and above its floor of 24, MIN_LAG
-       and MATCH_RATIO written between pulses, and a pulse matched at each of
-       the four phases of ``t0`` to the ring words
+       and MATCH_RATIO written between pulses, a pulse matched at each of
+       the four phases of ``t0`` to the ring words, and each rule of
+       IRQ_STATUS and IRQ_ENABLE bit 4, with a clear that acts in the cycle
+       of an acceptance and one and two cycles either side of it

@@ -70,7 +70,7 @@ LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 gds: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final_gds.sha256: stamp_settings = $(CELL_LEFS) $(CELL_GDS) $(LAYER_MAP)
-$(RESULTS)/6_final_gds.sha256: $(RESULTS)/6_final.def flow/gds.py FORCE
+$(RESULTS)/6_final_gds.sha256: $(RESULTS)/6_final.def flow/gds.py scripts/check_fill_space.py FORCE
 	$(content_stamp)
 
 # the log takes the stage's own name, since the final stage already writes 6_final.log
@@ -80,6 +80,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final_gds.sha256
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
 	  --output $@ --report $(REPORTS)/6_final_gds.rpt --picture $(RESULTS)/6_final_corner.png \
 	  > $(LOGS)/6_final_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_final_gds.log; rm -f $@; exit 1; }
+	@python3 scripts/check_fill_space.py $@ --top $(DESIGN) --report $(REPORTS)/6_final_fill_space.rpt \
+	  > $(LOGS)/6_final_fill_space.log 2>&1 || { cat $(LOGS)/6_final_fill_space.log; rm -f $@; exit 1; }
 
 # hand-off views, one session for each corner
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

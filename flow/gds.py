@@ -165,14 +165,17 @@ def metal_gaps(layout, top, number, area, outlines, tile):
     # the tile edge is pulled in by half a space, so squares from neighbouring tiles stay apart
     free = (area & db.Region(tile.enlarged(db.Vector(-space // 2, -space // 2)))) - blocked - outlines
 
-    # a second pass with its own origin fills much of what the first one leaves
+    # two grids fixed to the die, the second offset by half a pitch into what the first leaves; a
+    # grid per gap would let squares of neighbouring gaps stand closer than the filler space
     square = layout.create_cell("square")
     square.shapes(layout.layer(number, FILLER_DATATYPE)).insert(db.Box(0, 0, size, size))
     target = layout.create_cell("target")
-    row, column, margin = db.Vector(size + space, 0), db.Vector(0, size + space), db.Vector(space, space)
+    pitch = size + space
+    row, column, margin = db.Vector(pitch, 0), db.Vector(0, pitch), db.Vector(space, space)
     left = db.Region()
-    target.fill_region(free, square.cell_index(), square.bbox(), row, column, None, left, margin, None)
-    target.fill_region(left, square.cell_index(), square.bbox(), row, column, None, None, margin, None)
+    target.fill_region(free, square.cell_index(), square.bbox(), row, column, db.Point(0, 0), left, margin, None)
+    target.fill_region(left, square.cell_index(), square.bbox(), row, column, db.Point(pitch // 2, pitch // 2),
+                       None, margin, None)
     boxes = [polygon.bbox() for polygon in db.Region(target.begin_shapes_rec(layout.layer(number, FILLER_DATATYPE))).each()]
     layout.delete_cell(target.cell_index())
     layout.delete_cell(square.cell_index())

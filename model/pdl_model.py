@@ -16,7 +16,7 @@ CHANNELS = 3
 CORE_NS = 8.695
 ADC_NS = 10.0
 DEFAULT_OVERHEAD = 40
-CHIP_ID = 0x50444C31
+CHIP_ID = 0x50444C32
 
 # register addresses
 ID = 0x000
@@ -41,7 +41,7 @@ HIST = 0x4000
 DETECTED, MATCHED, UNMATCHED, DROPPED_FULL, DROPPED_LATE = range(5)
 COUNTER_NAMES = ("DETECTED", "MATCHED", "UNMATCHED", "DROPPED_FULL", "DROPPED_LATE")
 
-IRQ_DROP, IRQ_CAL, IRQ_CLEAR, IRQ_SAT = (1, 2, 4, 8)
+IRQ_DROP, IRQ_CAL, IRQ_CLEAR, IRQ_SAT, IRQ_RECORD = (1, 2, 4, 8, 16)
 
 # pulse shapes, scaled by amplitude / 128 when the stimulus is built
 SHAPES = (
@@ -569,6 +569,7 @@ class Chip:
                             irq |= IRQ_SAT
                         records.append(make_record(channel, 0, bin_index, lag, pulse.charge, pulse.t0))
                     record_cycles.append(cycle)
+                    irq |= IRQ_RECORD
                 else:
                     counters[channel][UNMATCHED] += 1
 
@@ -638,7 +639,7 @@ class Chip:
         return irq
 
     def _read(self, address, registers, t_avg, recip, hist, counters, searches, records, irq, done_stamps):
-        widths = {CTRL: 0x77, IRQ_ENABLE: 0xF, DEAD_TIME: 0xFF, MIN_LAG: 0x7FF, MATCH_RATIO: 0x7F}
+        widths = {CTRL: 0x77, IRQ_ENABLE: 0x1F, DEAD_TIME: 0xFF, MIN_LAG: 0x7FF, MATCH_RATIO: 0x7F}
         if address == ID:
             return CHIP_ID
         if address == CONFIG:

@@ -41,6 +41,6 @@ package pdl_pkg;
   localparam int D_START = start_lead(LANES);
   localparam int D_KEEP = keep_lead(LANES);
 
-  localparam logic [31:0] CHIP_ID = 32'h5044_4C31;
+  localparam logic [31:0] CHIP_ID = 32'h5044_4C32;
 
 endpackage

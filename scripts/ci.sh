@@ -37,12 +37,7 @@ step early signoff run "$config" --early "$placed"
 step floorplan python3 scripts/check_floorplan.py "$placed" --settings flow/settings.tcl --pending signoff/pending
 step floorplan_cases python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
 step check_cases python3 scripts/test_checks.py --out build/checks/cases --placed "$placed"
-step layer_compare_cases python3 -m pytest -q -p no:cacheprovider scripts/test_compare_layers.py
-step fill_space_cases python3 -m pytest -q -p no:cacheprovider eco/test_fill_space.py
-
-# release 1.2: the revised RTL, bench and model, patched into a copy, through the same bench checks
-step eco_source make eco_src
-step eco_function signoff run signoff/pdl_chip_eco.toml --only design,bench,mutants,coverage -j 8
+step fill_space_cases python3 -m pytest -q -p no:cacheprovider scripts/test_fill_space.py
 
 echo "== summary"
 printf '%s\n' "${verdicts[@]}"

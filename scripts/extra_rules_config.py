@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """Write a copy of a sign-off configuration with the kit's extra DRC rules switched on.
 
-The committed configurations leave the extra rules out ([decks] extra_rules = false in
-signoff/pdl_chip.common.toml), as a release of this size does, because they take over an hour.
+The committed configuration leaves the extra rules out ([decks] extra_rules = false in
+signoff/pdl_chip.common.toml), because they add about half an hour and their recommended
+pad-to-seal-ring rule is a listed deviation.
 Sign-off refuses to set that key twice through its includes, so this script writes one file that
 includes the limits file alone and carries the shared file's text, with only that line changed,
 between the configuration's own top-level keys and its tables. It is meant for a run of the drc
 check alone, in a folder of its own:
 
-    python3 scripts/extra_rules_config.py signoff/pdl_chip_eco.toml build/extra_drc/eco.toml
-    signoff run build/extra_drc/eco.toml --only drc --out build/extra_drc/eco_run
+    python3 scripts/extra_rules_config.py signoff/pdl_chip.toml build/extra_drc/pdl_chip.toml
+    signoff run build/extra_drc/pdl_chip.toml --only drc --out build/extra_drc/run
 """
 import argparse
 import sys

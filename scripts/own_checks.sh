@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # the project's own checks on the finished layout, after a whole sign-off run has written its
-# parasitics and supply currents under build/signoff/pdl_chip; the ECO's layout is checked with
-# RESULTS=build/eco SIGNOFF_DIR=build/signoff/pdl_chip_eco DESIGN_JSON=eco/design.json CHECKS_OUT=build/checks_eco
+# parasitics and supply currents under build/signoff/pdl_chip
 set -u
 cd "$(dirname "$0")/.."
 
@@ -37,12 +36,6 @@ check sram_read_paths python3 scripts/report_sram_paths.py --config $config --de
 check capture_hold python3 scripts/check_capture_hold.py --config $config --def $results/6_final.def --signoff-dir $signed --flow-spef "$spef" --out $out/capture
 check current_density python3 scripts/check_em.py --ir $signed/ir --def $results/6_final.def --table $out/current_density.txt
 check tm2_spacing python3 scripts/check_tm2_spacing.py $results/6_final.gds
-
-# an ECO's GDS against the release it changes: no base layer and no held layer may differ
-if [ -n "${REFERENCE_GDS:-}" ]; then
-  check layers python3 scripts/compare_layers.py $results/6_final.gds $REFERENCE_GDS ${HELD_LAYERS:+--held $HELD_LAYERS} \
-    --report $out/layers.txt --threads 4
-fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

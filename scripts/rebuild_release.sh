@@ -10,7 +10,7 @@
 # 1.0 and 1.1), which is the default. The final database is FOLDER/build/pdl_chip/5_fill.odb
 # (the router's) with 6_final.def and 6_final.odb beside it; the flow's own timing is in
 # FOLDER/build/pdl_chip/reports/6_final.rpt, and make's output in FOLDER/make.log. From release
-# 1.2 on, make handoff also runs the metal-only ECO on that database and writes its views in
+# 1.2 only, make handoff also runs the metal-only ECO on that database and writes its views in
 # FOLDER/build/eco/views.
 set -euo pipefail
 

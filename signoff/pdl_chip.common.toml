@@ -1,7 +1,8 @@
-# what the base design and its metal-only ECO share: decks, modes, corners, macros, exceptions
+# decks, modes, corners, macros and exceptions, shared with the extra-rules copy that
+# scripts/extra_rules_config.py writes
 
-# the extra rules run on one core and take over an hour on this die; a release leaves them out at
-# this size too
+# the extra rules add about half an hour on this die, and their recommended pad-to-seal-ring rule
+# (Pad.dR) is a listed deviation of the pad ring, so sign-off runs them in a separate drc run
 [decks]
 extra_rules = false
 
