@@ -45,7 +45,7 @@ export RTL_SOURCES
 include tools/tools.mk
 include flow/backend.mk
 
-.PHONY: all synth floorplan pdn spares place picture signoff checks clean FORCE
+.PHONY: all synth floorplan pdn spares place picture signoff checks prove gating_reference clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.v
@@ -125,6 +125,16 @@ signoff: gds finish
 
 checks:
 	bash scripts/own_checks.sh
+
+# the clock-gated units against release 1.2's, whose files are copies of commit d1e8b1f's rtl/
+# (make gating_reference writes them again)
+prove:
+	bash scripts/prove_units.sh
+
+GATED_UNITS := register_file spi_bridge event_report correlator pulse_queue position_unit peak_finder
+
+gating_reference:
+	for unit in $(GATED_UNITS); do git show d1e8b1f:rtl/$$unit.sv > tests/cases/prove_gates/release_1_2/$$unit.sv || exit 1; done
 
 clean:
 	rm -rf $(RESULTS)

@@ -158,3 +158,126 @@ pad counts per side, the current limits at the workload power, the registered
 SRAM reads (about 0.7 ns of slack at the slow corner), the ADC input window with
 hold buffering once the ``adc_clk`` tree exceeds about 0.85 ns at the fast
 corner, and the output pads at 10 pF.
+
+Release 2.0
+-----------
+
+Release 1.2 and the plan of release 2.0 were reviewed in the same way, and before the clock gates were
+written, their gating plan had a reviewer of its own who worked failing cases through it (enable timing,
+scan shift and capture, resets of one domain, and the first cycle after reset). Findings P1 to P3 come
+from the review of release 1.2, G1 to G3 from the review of the release 2.0 plan, and G4 to G6 from the
+review of the gating plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - Release 1.1's GDS has 1,331 markers of the kit's filler space rules
+       (M2Fil.b to M5Fil.b), because the GDS stage aligned each gap of the
+       second metal fill on its own origin. Release 1.2 removed the close
+       squares after the stream, but the base flow still drew them.
+     - moderate
+     - The GDS stage draws the second metal fill on two grids fixed to the
+       die, the second offset by half a pitch into what the first leaves, and
+       measures the filler space of every layer after the stream.
+     - ``scripts/check_fill_space.py`` in the GDS stage and its cases in CI,
+       and the kit's extra rules on the release 2.0 GDS
+     - fixed; 0 markers on every layer (runs 17 to 19)
+   * - P2
+     - The bond-pad openings stand 11.735 to 12.135 um from the seal ring,
+       against the 25 um that the kit recommends for wedge bonding (Pad.dR).
+     - minor
+     - The pad ring stays. Meeting 25 um would take 13.3 um more at the worst
+       pad, and with the die and core outline frozen no more than 9 um is free
+       between the I/O row and the core ring. The deviation is listed.
+     - the kit's extra rules on the release 2.0 GDS
+     - deviation listed in the integration notes, section Pad ring
+   * - P3
+     - CI took 23 minutes in the last clean run, above the 20 it aims at.
+     - minor
+     - The bench checks of release 1.2's patched sources leave CI once those
+       sources are folded in.
+     - CI's own timing
+     - fixed (run 19)
+   * - G1
+     - A gate that follows only the sample valid skips the soft reset when it
+       is written while channel A's FIFO is empty: the valid is low in the
+       first cycle of ``dp_rst``, and ``dp_rst`` holds it low after. The
+       baseline, detector and ring-writer counters keep their values and the
+       first record's time stamp no longer counts from the reset. The FIFO is
+       empty in about 13% of cycles, so the bench may miss it.
+     - serious
+     - Every gate's enable is its group's whole load condition, ``dp_rst`` and
+       every clear included. A proof per gated unit shows it equal to release
+       1.2's unit.
+     - ``make prove``: the seven gated units against release 1.2's, and the
+       event report and peak finder with ``dp_rst`` left out of one gate,
+       which must fail
+     - fixed and proved (run 18)
+   * - G2
+     - The front-end stages and the ring writers' staging load on every
+       sample, 100 of 115 core cycles, so gating their 580 flops saves at most
+       0.45 mW of the 8.5 mW needed.
+     - moderate
+     - They stay on the free clock. Power and the change rate of every
+       register group were measured first, and the gates follow the groups
+       that hold in most cycles.
+     - the measurement of the folded base, power by unit and register group
+     - fixed (run 17)
+   * - G3
+     - The power target could be met by changing the power corner alone: the
+       slow corner's core power is already 18% below the typical corner's.
+     - minor
+     - Both figures come from sign-off's power check at ``typ_1p20V_25C`` in
+       the same configuration on the same bench, and the target is a goal of
+       that configuration (``core_power_mw``).
+     - sign-off's power check and ``goals``
+     - fixed (run 19)
+   * - G4
+     - In the peak finder, ``lag_floor`` and ``ratio`` have no reset, and a
+       planned gate opened on ``lag_floor != min_lag`` or
+       ``ratio != match_ratio``. In a four-state simulation of the netlist the
+       enable starts X, the gated clock goes 0 to X to 0, and the kit's flop
+       model keeps X when D differs from Q, so ``lag_floor`` stays X after
+       reset where release 1.2 loads 32 at the first edge.
+     - moderate
+     - ``lag_floor`` and ``ratio`` stay on the free clock, and so do the
+       threshold products, whose planned gate rested on a reachable-state
+       invariant.
+     - the peak finder's proof, and the four-state reset simulation of the
+       netlist
+     - fixed, gates left out (run 18)
+   * - G5
+     - ``irq`` behind the interrupt gate loads
+       ``|(irq_status_next & irq_enable_next)`` in every cycle. From the state
+       ``irq_status = irq_enable = 1`` with ``irq = 0`` release 1.2 raises
+       ``irq`` at the next edge and the gated unit does not. The gate was exact
+       only through a reachable-state invariant.
+     - minor
+     - ``irq`` stays on the free clock.
+     - the register file's proof
+     - fixed (run 18)
+   * - G6
+     - The tally and interrupt gates take ``record_accepted``, whose full
+       compare starts at the record FIFO's read pointer on ``report_div_clk``,
+       behind the divider, the test mux and the report gate, and ends at a
+       gate pin that the tree clocks early.
+     - minor
+     - The enables keep ``record_accepted``, and the path is timed at the
+       gate's clock pin.
+     - sign-off's setup check at every corner, and the gate enable report of
+       the run record
+     - timed with positive slack (run 18)
+
+The gating review found sound the load conditions of every planned gate, every assignment of every
+register behind them included, the soft reset of 16 cycles reaching each gated register, the gate latch
+holding a low enable at the first edge after reset, the enables' sources (all on ``core_clk`` and behind
+the synchronizers), scan shift through every gate with ``scan_en`` on its test enable, and capture with
+enables that depend only on scanned registers.

@@ -877,8 +877,9 @@ and are held to the pads' own delay tables instead.
 
 Clock gates (``sg13g2_slgcp_1``) gate the correlator lanes and window (enabled
 while searching), the descriptor registers of each template capture, each
-histogram pipeline, the position unit divider and the report serializer. Their
-test enable is ``scan_en``.
+histogram pipeline, the position unit divider, the report serializer, and the
+register groups listed in section Clock gating. Their test enable is
+``scan_en``.
 
 ``adc_clk`` enters at the west pad and reaches the capture registers and FIFO
 write sides of all three channels, on the west, north and south edges. The ADC
@@ -890,6 +891,155 @@ and the ``report_clk`` pad.
 
 Test clock muxes (``sg13g2_mux2_2``) put the ``adc_clk``, ``spi_sclk`` and
 ``report_div_clk`` domains on ``core_clk`` while ``test_mode`` is 1.
+
+
+Clock gating
+============
+
+Most registers outside the front end hold their value for thousands of cycles at the peak workload, so
+release 2.0 gates their clocks. A gate is a ``pdl_clock_gate`` (``sg13g2_slgcp_1``) on ``core_clk`` in
+front of one register group, with ``scan_en`` on its test enable, so that every register behind it shifts
+in scan. Its enable is the group's whole load condition: every condition under which a register behind it
+can take a new value, the soft reset and every clear included. The group's own ``if`` conditions stay in
+its block, so a register behind an open gate still holds by itself. Each enable comes from registers
+through a few levels of logic and meets setup at the gate's own clock pin, which the tree clocks ahead of
+the registers behind it. The asynchronous resets are unchanged, and the gate latch holds the reset state's
+enable, which is low, at the first edge after a reset.
+
+Registers that load on every sample (the front-end stages, the ring writers' staging, the template
+history) stay on the free clock, as do the queue sweep and lead counters and the peak finder's products
+and settings, which load in every cycle. The SRAM wrappers' read registers are not gated.
+
+The duty is the share of core cycles in which the gate is open in the workload run. The saving expected
+is the group's clock power in release 1.2 at the typical corner (about 4.5 uW a register plus 1.9 uW of
+the tree's leaves) times the share of cycles in which the gate is shut, and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 36 8 10
+
+   * - Gate
+     - Registers (flops)
+     - Enable
+     - Duty
+     - Saving expected (mW)
+   * - ``u_register_file.u_control_gate``
+     - channel_enable, cal_mode, dead_time, min_lag, match_ratio, threshold, round_trip_data,
+       round_trip_write, soft_count, dp_rst, clear_pending (90)
+     - ``write_strobe || dp_rst || soft_count != 0 || clear_pending != 0 || round_trip_write != 0``
+     - 0.03%
+     - 0.58
+   * - ``u_register_file.u_interrupt_gate``
+     - irq_status, irq_enable (10)
+     - ``write_strobe || irq_events != 0 || dp_rst``
+     - 0.05%
+     - 0.06
+   * - ``u_register_file.g_outcome[c].u_outcome_gate``, one per channel
+     - the five outcome counters of channel c (160 each)
+     - ``dp_rst || detected[c] || matched[c] || unmatched[c] || dropped_full[c] || dropped_late[c]``
+     - 0.03%
+     - 1.02 each
+   * - ``u_register_file.u_tally_gate``
+     - searches, records, done_stamp (96)
+     - ``dp_rst || search_done || record_accepted``
+     - 0.04%
+     - 0.61
+   * - ``u_spi_bridge.u_request_gate``
+     - bus_write, bus_addr, bus_wdata (32)
+     - ``request_edge``
+     - 0.38%
+     - 0.20
+   * - ``u_spi_bridge.u_answer_gate``
+     - ack_toggle, read_data (33)
+     - ``bus_ack``
+     - 0.38%
+     - 0.21
+   * - ``u_event_report.u_record_gate``
+     - storage, write_pointer (259)
+     - ``rec_valid || dp_rst``
+     - 0.02%
+     - 1.66
+   * - ``u_correlator.u_hold_gate``
+     - hold (310)
+     - ``insert || (run && step == 15) || (feed_active && !feed_started) || dp_rst``
+     - 15.1%
+     - 1.2
+   * - ``u_pulse_queue.u_slot_gate``
+     - channel, t0, ahead (544)
+     - ``dp_rst || enq_pick``
+     - 0.04%
+     - 3.68
+   * - ``u_pulse_queue.u_status_gate``
+     - valid, eligible, stamp (48)
+     - ``dp_rst || enq_pick || absorb_pending || sweep_valid || deq_state != DEQ_IDLE``
+     - 7.8%
+     - 0.30
+   * - ``u_pulse_queue.u_descriptor_gate``
+     - deq_template, deq_t0, deq_charge, deq_channel (171)
+     - ``dp_rst || capture_2 != 0``
+     - 0.06%
+     - 1.11
+   * - ``u_pulse_queue.u_dequeue_gate``
+     - deq_state, selected, deq_start, read_phase, capture_1, capture_2, running, running_channel,
+       running_t0 (67)
+     - ``dp_rst || (deq_request && |candidates) || deq_commit || search_done || deq_state != DEQ_IDLE
+       || read_phase != 0 || capture_1 != 0 || capture_2 != 0``
+     - 0.63%
+     - 0.41
+   * - ``u_pulse_queue.u_enqueue_gate``
+     - enq_phase, enq_channel, enq_slot (9)
+     - ``dp_rst || enq_pick || enq_phase != 0``
+     - 0.16%
+     - 0.06
+   * - ``u_pulse_queue.u_absorb_gate``
+     - absorb_hits, absorb_held_channel, owed (23)
+     - ``dp_rst || absorb_valid || absorb_pending || owed != 0``
+     - 0.07%
+     - 0.15
+   * - ``u_position_unit.u_average_gate``
+     - t_avg, reciprocal, dirty, div_busy, div_channel (111)
+     - ``dp_rst || |round_trip_write || state == POS_CALIBRATE || div_busy || |dirty``
+     - 0%
+     - 0.76
+   * - ``u_position_unit.u_match_gate``
+     - state, mul_count, cal_event, error, product_high, product_low, bin (71)
+     - ``dp_rst || result_valid || state != POS_IDLE || sent || |cal_event || bin != 0``
+     - 0.35%
+     - 0.45
+   * - ``u_peak_finder.u_bank_gate``
+     - bank (154)
+     - ``dp_rst || group_valid || bank_moves``, where ``bank_moves`` is high while an entry differs
+       from the next
+     - 34.7%
+     - 0.64
+   * - ``u_peak_finder.u_scan_gate``
+     - scan_active, scan_first, scan_last, scan_left, scan_lag, best, best_lag, best_valid (53)
+     - ``dp_rst || group_valid || scan_active``
+     - 39.7%
+     - 0.20
+   * - ``u_peak_finder.u_context_gate``
+     - context_channel, context_t0, context_charge, reference (65)
+     - ``dp_rst || (group_valid && group_first) || (scan_active && scan_first)``
+     - 0.15%
+     - 0.40
+   * - ``u_peak_finder.u_result_gate``
+     - absorb_channel, absorb_t_ref, result_channel, result_t0, result_charge, result_lag (72)
+     - ``dp_rst || judge``
+     - 0.02%
+     - 0.44
+
+The 22 gates hold 2,748 registers. With the gates of release 1.2 (the correlator lanes and window, the
+template descriptors, the histogram pipelines, the divider and the report serializer), 4,746 of the
+7,359 registers are gated. A few enables are wider than the exact load condition to keep them short.
+The tally and interrupt gates take ``record_accepted``, which passes the record FIFO's full compare and
+starts at the report clock's read pointer. The event report's gate takes ``rec_valid`` instead of the
+accepted record, and the correlator's hold gate takes ``run && step == 15`` and the start of a feed for the
+loads that follow a multiply. The bridge registers have no soft reset, so their gates need no ``dp_rst``.
+``irq`` stays on the free clock, so that it never rests on the gated IRQ registers matching it.
+
+Each gated unit is proved equal, cycle for cycle at its ports, to the same unit of release 1.2, with every
+gate modelled as a clock enable of its enable or its test enable (``make prove``, ``scripts/prove_gates.py``
+with Yosys). The proof fails on the same unit with ``dp_rst`` left out of a gate's enable.
 
 
 Peak workload

@@ -74,6 +74,7 @@ module correlator
   logic [CAPACITY-1:0] insert_here;
 
   logic                gated_clk;
+  logic                hold_clk;
   logic                want;
   logic                grant;
   logic                arrive;
@@ -282,7 +283,16 @@ module correlator
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // the enable covers load_next with run && step == 15 and mac_start with
+  // feed_active && !feed_started, to keep mac_start's long path off the gate
+  pdl_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (insert || (run && (step == 4'd15)) || (feed_active && !feed_started) || dp_rst),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     for (int q = 0; q < CAPACITY; q++) begin
       if (insert_here[q]) begin
         hold[q] <= word[16 * insert_slot[q] +: 10];
@@ -290,7 +300,9 @@ module correlator
         hold[q] <= hold[q + LANES];
       end
     end
+  end
 
+  always_ff @(posedge gated_clk) begin
     if (load) begin
       for (int i = 0; i < WINDOW; i++) begin
         window[i] <= hold[i];

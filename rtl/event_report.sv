@@ -19,6 +19,7 @@ module event_report (
   logic [2:0]  read_pointer;
   logic        full;
   logic        empty;
+  logic        record_clk;
 
   logic        report_clk;
   logic        report_enable;
@@ -31,7 +32,16 @@ module event_report (
   assign rec_ready = !full && !dp_rst;
   assign rec_accepted = rec_valid && rec_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gate follows rec_valid rather than rec_accepted, which it covers,
+  // to keep the full compare off the enable path
+  pdl_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (rec_valid || dp_rst),
+    .test_enable (test_enable),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (dp_rst) begin
@@ -41,7 +51,7 @@ module event_report (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (rec_accepted) begin
       storage[write_pointer[1:0]] <= rec_data;
     end

@@ -4,6 +4,7 @@ module peak_finder
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            dp_rst,
+  input  logic                            test_enable,
 
   input  logic [10:0]                     min_lag,
   input  logic [6:0]                      match_ratio,
@@ -36,6 +37,7 @@ module peak_finder
 
   // lane results, shifted out one per cycle
   logic [21:0]             bank [LANES-1];
+  logic                    bank_moves;
   logic                    scan_active;
   logic                    scan_first;
   logic                    scan_last;
@@ -72,6 +74,12 @@ module peak_finder
   logic signed [29:0]      scaled;
   logic [15:0]             t_ref;
 
+  // gated clocks
+  logic                    bank_clk;
+  logic                    context_clk;
+  logic                    scan_clk;
+  logic                    result_clk;
+
   // the first lane of a group is compared as it arrives, the rest from the bank
   assign lane_valid = group_valid || scan_active;
   assign value = group_valid ? $signed(group_sums[0]) : $signed(bank[0]);
@@ -83,10 +91,29 @@ module peak_finder
   assign better = lane_valid && in_range && (!known || (value > best));
   assign stop = (!group_valid && (scan_left == LANE_BITS'(1))) || (lag == 12'(MAX_LAG));
 
+  // settings, copied in every cycle
   always_ff @(posedge clk) begin
     lag_floor <= min_lag;
     ratio <= match_ratio;
+  end
 
+  // lane bank. A shift changes an entry only while it differs from the next one, so
+  // the bank is clocked until it is uniform and then holds.
+  always_comb begin
+    bank_moves = 1'b0;
+    for (int j = 0; j < LANES - 2; j++) begin
+      bank_moves = bank_moves || (bank[j] != bank[j + 1]);
+    end
+  end
+
+  pdl_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (dp_rst || group_valid || bank_moves),
+    .test_enable (test_enable),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     if (group_valid) begin
       for (int j = 0; j < LANES - 1; j++) begin
         bank[j] <= group_sums[j + 1];
@@ -96,7 +123,17 @@ module peak_finder
         bank[j] <= bank[j + 1];
       end
     end
+  end
 
+  // search context and reference
+  pdl_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (dp_rst || (group_valid && group_first) || (scan_active && scan_first)),
+    .test_enable (test_enable),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
     if (group_valid && group_first) begin
       context_channel <= search_channel;
       context_t0 <= search_t0;
@@ -104,7 +141,27 @@ module peak_finder
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference <= '0;
+    end else if (dp_rst) begin
+      reference <= '0;
+    end else begin
+      if (lane_valid && lane_first && (lag == '0)) begin
+        reference <= value;
+      end
+    end
+  end
+
+  // lane scan and running best
+  pdl_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (dp_rst || group_valid || scan_active),
+    .test_enable (test_enable),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_active <= 1'b0;
       scan_first <= 1'b0;
@@ -114,11 +171,6 @@ module peak_finder
       best <= '0;
       best_lag <= '0;
       best_valid <= 1'b0;
-      reference <= '0;
-      threshold <= '0;
-      part_low <= '0;
-      part_high <= '0;
-      judge <= 1'b0;
     end else if (dp_rst) begin
       scan_active <= 1'b0;
       scan_first <= 1'b0;
@@ -128,14 +180,7 @@ module peak_finder
       best <= '0;
       best_lag <= '0;
       best_valid <= 1'b0;
-      reference <= '0;
-      threshold <= '0;
-      part_low <= '0;
-      part_high <= '0;
-      judge <= 1'b0;
     end else begin
-      judge <= lane_valid && stop && lane_last;
-
       if (group_valid) begin
         scan_active <= !stop;
         scan_first <= group_first;
@@ -157,11 +202,22 @@ module peak_finder
       end else if (group_valid && group_first) begin
         best_valid <= 1'b0;
       end
+    end
+  end
 
-      if (lane_valid && lane_first && (lag == '0)) begin
-        reference <= value;
-      end
-
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_low <= '0;
+      part_high <= '0;
+      threshold <= '0;
+      judge <= 1'b0;
+    end else if (dp_rst) begin
+      part_low <= '0;
+      part_high <= '0;
+      threshold <= '0;
+      judge <= 1'b0;
+    end else begin
+      judge <= lane_valid && stop && lane_last;
       // the threshold product is ready long before the last group
       part_low <= reference * $signed({1'b0, ratio[3:0]});
       part_high <= reference * $signed({1'b0, ratio[6:4]});
@@ -179,24 +235,12 @@ module peak_finder
       search_done <= 1'b0;
       unmatched <= '0;
       absorb_valid <= 1'b0;
-      absorb_channel <= '0;
-      absorb_t_ref <= '0;
       result_valid <= 1'b0;
-      result_channel <= '0;
-      result_t0 <= '0;
-      result_charge <= '0;
-      result_lag <= '0;
     end else if (dp_rst) begin
       search_done <= 1'b0;
       unmatched <= '0;
       absorb_valid <= 1'b0;
-      absorb_channel <= '0;
-      absorb_t_ref <= '0;
       result_valid <= 1'b0;
-      result_channel <= '0;
-      result_t0 <= '0;
-      result_charge <= '0;
-      result_lag <= '0;
     end else begin
       search_done <= judge;
       absorb_valid <= judge && matched;
@@ -204,19 +248,47 @@ module peak_finder
         unmatched[c] <= judge && !matched && (context_channel == 2'(c));
       end
 
+      if (judge && matched) begin
+        result_valid <= 1'b1;
+      end else if (result_ready) begin
+        result_valid <= 1'b0;
+      end
+    end
+  end
+
+  pdl_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (dp_rst || judge),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absorb_channel <= '0;
+      absorb_t_ref <= '0;
+      result_channel <= '0;
+      result_t0 <= '0;
+      result_charge <= '0;
+      result_lag <= '0;
+    end else if (dp_rst) begin
+      absorb_channel <= '0;
+      absorb_t_ref <= '0;
+      result_channel <= '0;
+      result_t0 <= '0;
+      result_charge <= '0;
+      result_lag <= '0;
+    end else begin
       if (judge) begin
         absorb_channel <= context_channel;
         absorb_t_ref <= t_ref;
       end
 
       if (judge && matched) begin
-        result_valid <= 1'b1;
         result_channel <= context_channel;
         result_t0 <= context_t0;
         result_charge <= context_charge;
         result_lag <= best_lag;
-      end else if (result_ready) begin
-        result_valid <= 1'b0;
       end
     end
   end

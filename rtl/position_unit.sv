@@ -83,6 +83,8 @@ module position_unit
   logic [18:0]             result_reciprocal;
   logic                    channel_write;
   logic [15:0]             pick_t_avg;
+  logic                    average_clk;
+  logic                    match_clk;
 
   // per channel selections
   always_comb begin
@@ -112,7 +114,14 @@ module position_unit
   assign cal_update = (state == POS_CALIBRATE) && !host_wrote && !channel_write;
   assign cal_value = t_snap + 16'($signed(error) >>> 3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pdl_clock_gate u_average_gate (
+    .clk         (clk),
+    .enable      (dp_rst || (|round_trip_write) || (state == POS_CALIBRATE) || div_busy || (|dirty)),
+    .test_enable (test_enable),
+    .gated_clk   (average_clk)
+  );
+
+  always_ff @(posedge average_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         t_avg[c] <= T_AVG_RESET;
@@ -191,7 +200,15 @@ module position_unit
   assign lag_scaled = {1'b0, lag, 4'b0000};
   assign partial = {1'b0, product_high} + (product_low[0] ? {1'b0, r_snap} : 20'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // bin and cal_event are cleared while idle, so a nonzero value opens the gate
+  pdl_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (dp_rst || result_valid || (state != POS_IDLE) || sent || (|cal_event) || (bin != '0)),
+    .test_enable (test_enable),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= POS_IDLE;
       host_wrote <= 1'b0;
@@ -260,6 +277,11 @@ module position_unit
       lag <= result_lag;
       t_snap <= result_t_avg;
       r_snap <= result_reciprocal;
+    end
+  end
+
+  always_ff @(posedge match_clk) begin
+    if (state == POS_IDLE) begin
       bin <= '0;
     end
 

@@ -4,6 +4,7 @@ module pulse_queue
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        dp_rst,
+  input  logic                        test_enable,
 
   input  logic [CHANNELS-1:0]         desc_valid,
   output logic [CHANNELS-1:0]         desc_ready,
@@ -134,6 +135,14 @@ module pulse_queue
   logic [5:0]              port_addr;
   logic [63:0]             port_wdata;
   logic [63:0]             port_rdata;
+
+  // gated clocks
+  logic                    status_clk;
+  logic                    slot_clk;
+  logic                    enqueue_clk;
+  logic                    dequeue_clk;
+  logic                    absorb_clk;
+  logic                    descriptor_clk;
 
   // entry that the search could absorb at some lag
   function automatic logic in_reach(input logic [1:0] entry_channel, input logic [15:0] entry_t0,
@@ -267,91 +276,24 @@ module pulse_queue
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // slot table
+  pdl_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (dp_rst || enq_pick || absorb_pending || sweep_valid || (deq_state != DEQ_IDLE)),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
       eligible <= '0;
       stamp <= '0;
-      enq_phase <= '0;
-      enq_channel <= '0;
-      enq_slot <= '0;
-      deq_state <= DEQ_IDLE;
-      selected <= '0;
-      deq_lead <= '0;
-      deq_start <= '0;
-      deq_count <= '0;
-      read_phase <= '0;
-      capture_1 <= '0;
-      capture_2 <= '0;
-      sweep_slot <= '0;
-      sweep_fetched <= '0;
-      sweep_fetched_valid <= 1'b0;
-      sweep_fetched_stamp <= 1'b0;
-      sweep_channel <= '0;
-      sweep_start <= '0;
-      sweep_count <= '0;
-      sweep_seen <= '0;
-      sweep_valid <= 1'b0;
-      sweep_stamp <= 1'b0;
-      sweep_lead <= '0;
-      sweep_protected <= 1'b0;
-      deq_protected <= 1'b0;
-      running <= '0;
-      running_channel[0] <= '0;
-      running_channel[1] <= '0;
-      running_t0[0] <= '0;
-      running_t0[1] <= '0;
-      absorb_hits <= '0;
-      absorb_pending <= 1'b0;
-      absorb_held_channel <= '0;
-      owed <= '0;
-      dropped_full <= '0;
-      dropped_late <= '0;
-      matched <= '0;
-      occupancy <= '0;
     end else if (dp_rst) begin
       valid <= '0;
       eligible <= '0;
       stamp <= '0;
-      enq_phase <= '0;
-      enq_channel <= '0;
-      enq_slot <= '0;
-      deq_state <= DEQ_IDLE;
-      selected <= '0;
-      deq_lead <= '0;
-      deq_start <= '0;
-      deq_count <= '0;
-      read_phase <= '0;
-      capture_1 <= '0;
-      capture_2 <= '0;
-      sweep_slot <= '0;
-      sweep_fetched <= '0;
-      sweep_fetched_valid <= 1'b0;
-      sweep_fetched_stamp <= 1'b0;
-      sweep_channel <= '0;
-      sweep_start <= '0;
-      sweep_count <= '0;
-      sweep_seen <= '0;
-      sweep_valid <= 1'b0;
-      sweep_stamp <= 1'b0;
-      sweep_lead <= '0;
-      sweep_protected <= 1'b0;
-      deq_protected <= 1'b0;
-      running <= '0;
-      running_channel[0] <= '0;
-      running_channel[1] <= '0;
-      running_t0[0] <= '0;
-      running_t0[1] <= '0;
-      absorb_hits <= '0;
-      absorb_pending <= 1'b0;
-      absorb_held_channel <= '0;
-      owed <= '0;
-      dropped_full <= '0;
-      dropped_late <= '0;
-      matched <= '0;
-      occupancy <= '0;
     end else begin
-      // slot table
       valid <= valid & ~remove;
       eligible <= eligible & ~remove;
       // a late entry kept for a decision is never started
@@ -365,8 +307,48 @@ module pulse_queue
         eligible[free_slot] <= 1'b0;
         stamp[free_slot] <= !stamp[free_slot];
       end
+    end
+  end
 
-      // enqueue: words 0 to 2 in phases 1 to 3, a full drop in phase 4
+  // slot contents, written only at an enqueue
+  pdl_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (dp_rst || enq_pick),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (allocate) begin
+      channel[free_slot] <= pick_channel;
+      t0[free_slot] <= pick_t0;
+      ahead[free_slot] <= valid & ~remove;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      if (allocate && (SLOT_BITS'(i) != free_slot)) begin
+        ahead[i][free_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // enqueue: words 0 to 2 in phases 1 to 3, a full drop in phase 4
+  pdl_clock_gate u_enqueue_gate (
+    .clk         (clk),
+    .enable      (dp_rst || enq_pick || (enq_phase != 3'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (enqueue_clk)
+  );
+
+  always_ff @(posedge enqueue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enq_phase <= '0;
+      enq_channel <= '0;
+      enq_slot <= '0;
+    end else if (dp_rst) begin
+      enq_phase <= '0;
+      enq_channel <= '0;
+      enq_slot <= '0;
+    end else begin
       if (enq_pick) begin
         enq_channel <= pick_channel;
         enq_slot <= free_slot;
@@ -376,11 +358,44 @@ module pulse_queue
       end else if (enq_phase != 3'd0) begin
         enq_phase <= enq_phase + 3'd1;
       end
+    end
+  end
 
-      // dequeue
-      deq_count <= deq_written;
-      deq_lead <= deq_count - deq_start;
+  // dequeue and undecided searches
+  pdl_clock_gate u_dequeue_gate (
+    .clk         (clk),
+    .enable      (dp_rst || (deq_request && (|candidates)) || deq_commit || search_done || (deq_state != DEQ_IDLE)
+                  || (read_phase != 2'd0) || (capture_1 != 2'd0) || (capture_2 != 2'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (dequeue_clk)
+  );
 
+  always_ff @(posedge dequeue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deq_state <= DEQ_IDLE;
+      selected <= '0;
+      deq_start <= '0;
+      read_phase <= '0;
+      capture_1 <= '0;
+      capture_2 <= '0;
+      running <= '0;
+      running_channel[0] <= '0;
+      running_channel[1] <= '0;
+      running_t0[0] <= '0;
+      running_t0[1] <= '0;
+    end else if (dp_rst) begin
+      deq_state <= DEQ_IDLE;
+      selected <= '0;
+      deq_start <= '0;
+      read_phase <= '0;
+      capture_1 <= '0;
+      capture_2 <= '0;
+      running <= '0;
+      running_channel[0] <= '0;
+      running_channel[1] <= '0;
+      running_t0[0] <= '0;
+      running_t0[1] <= '0;
+    end else begin
       unique case (deq_state)
         DEQ_IDLE: begin
           // a slot the sweep drops in this cycle is still among the candidates
@@ -432,6 +447,94 @@ module pulse_queue
       capture_1 <= read_phase;
       capture_2 <= capture_1;
 
+      if (decided) begin
+        running[0] <= running[1];
+        running[1] <= 1'b0;
+        running_channel[0] <= running_channel[1];
+        running_t0[0] <= running_t0[1];
+      end
+      if (deq_commit) begin
+        running[push_index] <= 1'b1;
+        running_channel[push_index] <= deq_channel;
+        running_t0[push_index] <= deq_t0[15:0];
+      end
+    end
+  end
+
+  // absorption
+  pdl_clock_gate u_absorb_gate (
+    .clk         (clk),
+    .enable      (dp_rst || absorb_valid || absorb_pending || (owed != 5'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (absorb_clk)
+  );
+
+  always_ff @(posedge absorb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absorb_hits <= '0;
+      absorb_held_channel <= '0;
+      owed <= '0;
+    end else if (dp_rst) begin
+      absorb_hits <= '0;
+      absorb_held_channel <= '0;
+      owed <= '0;
+    end else begin
+      if (absorb_valid) begin
+        absorb_hits <= hits;
+        absorb_held_channel <= absorb_channel;
+      end
+      owed <= owed + (absorb_pending ? absorbed_count + 5'd1 : 5'd0) - 5'(owed != '0);
+    end
+  end
+
+  // lead counters, sweep and outcome strobes, loaded in every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deq_lead <= '0;
+      deq_count <= '0;
+      sweep_slot <= '0;
+      sweep_fetched <= '0;
+      sweep_fetched_valid <= 1'b0;
+      sweep_fetched_stamp <= 1'b0;
+      sweep_channel <= '0;
+      sweep_start <= '0;
+      sweep_count <= '0;
+      sweep_seen <= '0;
+      sweep_valid <= 1'b0;
+      sweep_stamp <= 1'b0;
+      sweep_lead <= '0;
+      sweep_protected <= 1'b0;
+      deq_protected <= 1'b0;
+      absorb_pending <= 1'b0;
+      dropped_full <= '0;
+      dropped_late <= '0;
+      matched <= '0;
+      occupancy <= '0;
+    end else if (dp_rst) begin
+      deq_lead <= '0;
+      deq_count <= '0;
+      sweep_slot <= '0;
+      sweep_fetched <= '0;
+      sweep_fetched_valid <= 1'b0;
+      sweep_fetched_stamp <= 1'b0;
+      sweep_channel <= '0;
+      sweep_start <= '0;
+      sweep_count <= '0;
+      sweep_seen <= '0;
+      sweep_valid <= 1'b0;
+      sweep_stamp <= 1'b0;
+      sweep_lead <= '0;
+      sweep_protected <= 1'b0;
+      deq_protected <= 1'b0;
+      absorb_pending <= 1'b0;
+      dropped_full <= '0;
+      dropped_late <= '0;
+      matched <= '0;
+      occupancy <= '0;
+    end else begin
+      deq_count <= deq_written;
+      deq_lead <= deq_count - deq_start;
+
       // deadline sweep, one slot a cycle
       sweep_slot <= sweep_slot + SLOT_BITS'(1);
       sweep_fetched <= sweep_slot;
@@ -447,26 +550,7 @@ module pulse_queue
       sweep_protected <= sweep_protect_next;
       deq_protected <= deq_protect_next;
 
-      // undecided searches
-      if (decided) begin
-        running[0] <= running[1];
-        running[1] <= 1'b0;
-        running_channel[0] <= running_channel[1];
-        running_t0[0] <= running_t0[1];
-      end
-      if (deq_commit) begin
-        running[push_index] <= 1'b1;
-        running_channel[push_index] <= deq_channel;
-        running_t0[push_index] <= deq_t0[15:0];
-      end
-
-      // absorption and its outcome strobes
       absorb_pending <= absorb_valid;
-      if (absorb_valid) begin
-        absorb_hits <= hits;
-        absorb_held_channel <= absorb_channel;
-      end
-      owed <= owed + (absorb_pending ? absorbed_count + 5'd1 : 5'd0) - 5'(owed != '0);
 
       for (int c = 0; c < CHANNELS; c++) begin
         dropped_full[c] <= (enq_phase == 3'd4) && (enq_channel == 2'(c));
@@ -475,20 +559,6 @@ module pulse_queue
       end
 
       occupancy <= entries;
-    end
-  end
-
-  // slot contents
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      channel[free_slot] <= pick_channel;
-      t0[free_slot] <= pick_t0;
-      ahead[free_slot] <= valid & ~remove;
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      if (allocate && (SLOT_BITS'(i) != free_slot)) begin
-        ahead[i][free_slot] <= 1'b0;
-      end
     end
   end
 
@@ -528,7 +598,15 @@ module pulse_queue
     .rdata  (port_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  // dequeued descriptor
+  pdl_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (dp_rst || (capture_2 != 2'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     unique case (capture_2)
       2'd1: deq_template[63:0] <= port_rdata;
       2'd2: deq_template[127:64] <= port_rdata;

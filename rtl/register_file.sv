@@ -3,6 +3,7 @@ module register_file
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   input  logic                       bus_req,
   input  logic                       bus_write,
@@ -103,6 +104,9 @@ module register_file
   logic [31:0]           hist_data;
   logic                  hist_accept;
   logic                  hist_return;
+  logic                  control_clk;
+  logic                  interrupt_clk;
+  logic                  tally_clk;
 
   // bus decode
   assign write_strobe = bus_req & bus_write;
@@ -113,8 +117,16 @@ module register_file
   assign counter_hit = (bus_addr[14:5] == 10'd1) & (counter_channel != 2'd3) & (counter_kind < 3'(OUTCOMES));
   assign hist_hit = bus_addr[14] & (bus_addr[13:12] == 2'd0) & (bus_addr[11:10] != 2'd3);
 
+  // bus written registers
+  pdl_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (write_strobe || dp_rst || (soft_count != 5'd0) || (clear_pending != '0) || (round_trip_write != '0)),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
   // settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_enable <= '0;
       cal_mode <= '0;
@@ -147,7 +159,7 @@ module register_file
   end
 
   // round trip writes go to the position unit a cycle later
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       round_trip_write <= '0;
       round_trip_data <= '0;
@@ -162,7 +174,7 @@ module register_file
   end
 
   // soft reset, dp_rst high for exactly 16 cycles
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_count <= '0;
       dp_rst <= 1'b0;
@@ -179,7 +191,7 @@ module register_file
   // histogram clear
   // a clear written together with SOFT_RESET waits for the soft reset to end,
   // which would otherwise abort it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= '0;
     end else if (ctrl_write) begin
@@ -210,14 +222,28 @@ module register_file
     irq_status_next = irq_status_next | irq_events;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pdl_clock_gate u_interrupt_gate (
+    .clk         (clk),
+    .enable      (write_strobe || (irq_events != '0) || dp_rst),
+    .test_enable (test_enable),
+    .gated_clk   (interrupt_clk)
+  );
+
+  always_ff @(posedge interrupt_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
       irq_enable <= '0;
-      irq <= 1'b0;
     end else begin
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
+    end
+  end
+
+  // irq loads in every cycle, so that it never rests on the gated pair matching it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
       irq <= |(irq_status_next & irq_enable_next);
     end
   end
@@ -229,31 +255,49 @@ module register_file
   assign outcome_strobe[3] = dropped_full;
   assign outcome_strobe[4] = dropped_late;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CHANNELS; c++) begin
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_outcome
+    logic        outcome_clk;
+    logic [31:0] count [OUTCOMES];
+
+    pdl_clock_gate u_outcome_gate (
+      .clk         (clk),
+      .enable      (dp_rst || detected[c] || matched[c] || unmatched[c] || dropped_full[c] || dropped_late[c]),
+      .test_enable (test_enable),
+      .gated_clk   (outcome_clk)
+    );
+
+    always_ff @(posedge outcome_clk or negedge rst_n) begin
+      if (!rst_n) begin
         for (int k = 0; k < OUTCOMES; k++) begin
-          outcome_count[c][k] <= '0;
+          count[k] <= '0;
         end
-      end
-    end else if (dp_rst) begin
-      for (int c = 0; c < CHANNELS; c++) begin
+      end else if (dp_rst) begin
         for (int k = 0; k < OUTCOMES; k++) begin
-          outcome_count[c][k] <= '0;
+          count[k] <= '0;
         end
-      end
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
+      end else begin
         for (int k = 0; k < OUTCOMES; k++) begin
           if (outcome_strobe[k][c]) begin
-            outcome_count[c][k] <= outcome_count[c][k] + 32'd1;
+            count[k] <= count[k] + 32'd1;
           end
         end
       end
     end
+
+    for (genvar k = 0; k < OUTCOMES; k++) begin : g_kind
+      assign outcome_count[c][k] = count[k];
+    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // searches, records and the completion stamp
+  pdl_clock_gate u_tally_gate (
+    .clk         (clk),
+    .enable      (dp_rst || search_done || record_accepted),
+    .test_enable (test_enable),
+    .gated_clk   (tally_clk)
+  );
+
+  always_ff @(posedge tally_clk or negedge rst_n) begin
     if (!rst_n) begin
       searches <= '0;
       records <= '0;
@@ -274,9 +318,15 @@ module register_file
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
-      done_stamp <= '0;
     end else begin
       cycle_count <= cycle_count + 20'd1;
+    end
+  end
+
+  always_ff @(posedge tally_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_stamp <= '0;
+    end else begin
       if (search_done && !dp_rst) begin
         done_stamp <= {searches[11:0] + 12'd1, cycle_count};
       end

@@ -11,6 +11,7 @@ module spi_bridge (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   output logic        bus_req,
   output logic        bus_write,
   output logic [14:0] bus_addr,
@@ -29,6 +30,8 @@ module spi_bridge (
   logic        request_sync;
   logic        request_seen;
   logic        request_edge;
+  logic        request_clk;
+  logic        answer_clk;
 
   // spi side
   // only rst_n clears the toggle and the held access, because spi_cs_n may
@@ -75,17 +78,31 @@ module spi_bridge (
 
   assign request_edge = request_sync ^ request_seen;
 
-  // the held access is copied into the core domain once the toggle is seen
+  // request edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
       bus_req <= 1'b0;
+    end else begin
+      request_seen <= request_sync;
+      bus_req <= request_edge;
+    end
+  end
+
+  // the held access is copied into the core domain once the toggle is seen
+  pdl_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_edge),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bus_write <= 1'b0;
       bus_addr <= '0;
       bus_wdata <= '0;
     end else begin
-      request_seen <= request_sync;
-      bus_req <= request_edge;
       if (request_edge) begin
         bus_write <= ~held_read;
         bus_addr <= held_addr;
@@ -94,7 +111,15 @@ module spi_bridge (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // answer
+  pdl_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (bus_ack),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_toggle <= 1'b0;
       read_data <= '0;

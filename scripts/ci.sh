@@ -38,6 +38,8 @@ step floorplan python3 scripts/check_floorplan.py "$placed" --settings flow/sett
 step floorplan_cases python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
 step check_cases python3 scripts/test_checks.py --out build/checks/cases --placed "$placed"
 step fill_space_cases python3 -m pytest -q -p no:cacheprovider scripts/test_fill_space.py
+step gate_proofs make prove
+step proof_cases python3 -m pytest -q -p no:cacheprovider scripts/test_prove_gates.py
 
 echo "== summary"
 printf '%s\n' "${verdicts[@]}"

@@ -1,0 +1,37 @@
+module tally (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       dp_rst,
+  input  logic       clear,
+  input  logic       load,
+  input  logic [7:0] data,
+  output logic [7:0] total,
+  output logic [7:0] last,
+  output logic [3:0] count
+);
+
+  logic [4:0] steps;
+
+  // the low bit stays clear, so it only reaches the output through an invariant
+  assign count = steps[4:1] ^ {3'b000, steps[0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total <= '0;
+      last <= '0;
+      steps <= '0;
+    end else if (dp_rst) begin
+      total <= '0;
+      last <= '0;
+      steps <= '0;
+    end else if (clear) begin
+      total <= '0;
+      steps <= '0;
+    end else if (load) begin
+      total <= total + data;
+      last <= data;
+      steps <= steps + 5'd2;
+    end
+  end
+
+endmodule
