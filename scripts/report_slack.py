@@ -38,6 +38,9 @@ def main():
     parser.add_argument("--cap-scale", type=float, default=1.0, help="multiply every extracted capacitance")
     parser.add_argument("--paths", type=int, default=5)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--gates", type=int, default=0, help="list the N thinnest setup slacks at clock gate enables")
+    parser.add_argument("--mode", help="one mode only")
+    parser.add_argument("--corner", help="one corner only")
     parser.add_argument("--out", type=Path, default=Path("build/checks/slack"))
     args = parser.parse_args()
 
@@ -54,6 +57,7 @@ def main():
             "CLOCK_CHECK_SDC": " ".join(mode["sdc"]),
             "CLOCK_CHECK_ROOT": str(Path.cwd()),
             "REPORT_PATHS": str(args.paths),
+            "REPORT_GATES": "1" if args.gates else "0",
         })
         log = args.out / f"{mode['name']}_{corner}.x{args.cap_scale:g}.log"
         with open(log, "w") as stream:
@@ -61,7 +65,11 @@ def main():
                                     stdout=stream, stderr=subprocess.STDOUT)
         return result.returncode, log
 
-    sessions = [(mode, corner) for mode in config["mode"] for corner in config["corners"]]
+    sessions = [(mode, corner) for mode in config["mode"] for corner in config["corners"]
+                if args.mode in (None, mode["name"]) and args.corner in (None, corner)]
+    if not sessions:
+        print("no mode and corner to time")
+        return 1
     with ThreadPoolExecutor(args.jobs) as pool:
         outcomes = list(pool.map(lambda item: session(*item), sessions))
 
@@ -79,6 +87,14 @@ def main():
             continue
         ends = ", ".join(f"{name} {slack:+.3f}" for slack, name in sorted(hold)[:3])
         print(f"{mode['name']:<8} {corner:<18} {min(setup):>+8.3f} {min(hold)[0]:>+8.3f}  {ends}")
+        if args.gates:
+            gates = sorted((float(line.split()[1]), line.split()[2])
+                           for line in text.splitlines() if line.startswith("GATE_PATH "))
+            if not gates:
+                print(f"{mode['name']:<8} {corner:<18} no clock gate enable was timed; see {log}")
+                failed = True
+            for slack, gate in gates[:args.gates]:
+                print(f"    gate enable {slack:+.3f}  {gate}")
     return 1 if failed else 0
 
 

@@ -34,4 +34,18 @@ foreach kind {max min} {
     }
 }
 report_checks -path_delay min -group_path_count 3 -fields {slew cap input_pins} -digits 3
+
+# enable of each clock gate at the gate's own clock pin; the spare islands' gates are tied off
+if {$::env(REPORT_GATES)} {
+    set gate_pins {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+        set name [get_full_name $cell]
+        if {[string match spare_* $name]} { continue }
+        lappend gate_pins [get_pins $name/GATE]
+        foreach end [find_timing_paths -to [get_pins $name/GATE] -path_delay max -group_path_count 1] {
+            puts [format "GATE_PATH %.3f %s" [expr {1e9 * [$end slack]}] $name]
+        }
+    }
+    report_checks -to $gate_pins -path_delay max -group_path_count 3 -fields {slew cap input_pins} -digits 3
+}
 puts "SLACK_DONE"
