@@ -27,7 +27,9 @@ proc worst_slack_ns {corner kind} {
 # first; each is repaired in turn on the built tree.
 set ::clock_tree_built 1
 set report [open $reports/5_test_hold.rpt w]
-set hold_margin 0.05
+# the routed scan hops come out up to 20 ps below this estimate at placement, and 0.08 keeps
+# hold in shift at the fast corner above +0.054 ns after extraction
+set hold_margin 0.08
 foreach mode {shift capture} {
   read_sdc constraints/$::env(DESIGN).$mode.sdc
   estimate_parasitics -placement
