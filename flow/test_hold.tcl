@@ -27,9 +27,10 @@ proc worst_slack_ns {corner kind} {
 # first; each is repaired in turn on the built tree.
 set ::clock_tree_built 1
 set report [open $reports/5_test_hold.rpt w]
-# the routed scan hops come out up to 20 ps below this estimate at placement, and 0.08 keeps
-# hold in shift at the fast corner above +0.054 ns after extraction
-set hold_margin 0.08
+# the routed scan hops come out up to 40 ps below this estimate at placement (the event report's
+# serializer into its record registers), and 0.12 keeps hold in shift and capture at the fast
+# corner above release 1.2's +0.054 and +0.028 ns after extraction
+set hold_margin 0.12
 foreach mode {shift capture} {
   read_sdc constraints/$::env(DESIGN).$mode.sdc
   estimate_parasitics -placement
