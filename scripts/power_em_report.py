@@ -159,7 +159,7 @@ def workload_blocks(run, report, cases):
 
 # power
 
-def power_blocks(run, report):
+def power_blocks(run, report, before=None):
     total = item_text(report, "power", "total")
     corner = re.search(r"corner (\S+)", total)
     groups = [("clock network", "clock_power_mw"), ("sequential", "sequential_power_mw"),
@@ -173,6 +173,17 @@ def power_blocks(run, report):
     kinds = ", ".join(f"{name} {figure(report, f'{name}_power_mw'):.2f}" for name in ("internal", "switching", "leakage"))
     rows.append([f"corner ``{corner.group(1) if corner else '?'}``", "", f"of which {kinds} mW"])
     blocks = {"power": list_table(["Group", "Power (mW)", "Share"], rows, (44, 20, 36))}
+    if before:
+        label, earlier = before
+        rows = []
+        for name, key in groups + [("core (total less pads)", None), ("total", "power_mw")]:
+            if key is None:
+                old_value = figure(earlier, "power_mw") - figure(earlier, "pad_power_mw")
+                new_value = power - values["pads"]
+            else:
+                old_value, new_value = figure(earlier, key), figure(report, key)
+            rows.append([name, number(old_value, 2), number(new_value, 2), f"{new_value - old_value:+.2f}"])
+        blocks["power_change"] = list_table(["Group", f"{label} (mW)", "This run (mW)", "Change (mW)"], rows, (40, 20, 20, 20))
 
     # macros and pads by cell, from the run's own table of instances
     path = run / "power" / "instances.tsv"
@@ -404,6 +415,7 @@ def main():
     parser.add_argument("--ir-limit", type=float, default=2.0, help="static drop limit at the peak factor, percent")
     parser.add_argument("--out", type=Path, help="also write the tables here")
     parser.add_argument("--update", type=Path, help="replace the generated tables in this document")
+    parser.add_argument("--before", metavar="LABEL=REPORT", help="an earlier run's report.json, for a table of power by group before and after")
     args = parser.parse_args()
 
     try:
@@ -413,8 +425,14 @@ def main():
         missing = [net for net in NETS if net not in design.special]
         if missing:
             raise LayoutError(f"{args.def_file}: no special net {', '.join(missing)}")
+        before = None
+        if args.before:
+            label, _, path = args.before.partition("=")
+            if not path:
+                raise ValueError("--before takes LABEL=REPORT")
+            before = (label, json.loads(Path(path).read_text()))
         blocks, facts = {"summary": []}, {}
-        for part in (workload_blocks(args.run, report, args.cases), power_blocks(args.run, report),
+        for part in (workload_blocks(args.run, report, args.cases), power_blocks(args.run, report, before),
                      drop_blocks(args.run, report, args.scale, args.ir_limit), pad_blocks(args.run, design, tech, args.scale),
                      density_blocks(args.run, design, tech, args.scale, args.cap)):
             blocks.update(part[0])
