@@ -1302,8 +1302,12 @@ flow. Release 1.1 added the spare cells to the base layers and kept the
 function of release 1.0. Release 1.2 was a metal-only ECO on release 1.1's
 routed database. It added the record interrupt and ID 0x50444C32 by connecting
 16 spare cells of three islands with new wiring, and changed only the masks
-Metal2 to Metal5 and Via1 to Via4. Its function is now in the sources, and the
-next base release, 2.0, keeps it with the same register map.
+Metal2 to Metal5 and Via1 to Via4. Its function is now in the sources. Release
+2.0 is a base release with release 1.2's function and register map, which adds
+the clock gates of section Clock gating and draws the metal fill on grids fixed
+to the die. Its core power at the peak workload is 40.855 mW at the typical
+corner, 28% below release 1.2's 56.785 mW (PENNYROYAL-PDL power and
+electromigration report).
 
 Release 1.2's GDS stage removed the squares of the second metal fill that stood
 closer than 0.42 um to another, because the fill of that time aligned the
