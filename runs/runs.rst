@@ -157,3 +157,30 @@ Runs
      - 0 in sign-off; extra rules: Pad.dR 70 (recommended rule, listed)
      - 863,507
      - r16_release_1_2_fill.rst
+   * - 17
+     - release 1.2 folded into the sources (commit d1e8b1f), routed; sign-off's power and drop checks, power by unit and register group before gating
+     - +0.747 (flow)
+     - 0.000
+     - +0.079 (flow, fast)
+     - 0
+     - 0 router markers; density deck clean, 0 filler space markers
+     - 860,334
+     - r17_power_base.rst
+   * - 18
+     - the gated layouts A to D: power, slack and clocks on B, the whole sign-off and own checks on C, slack and capture hold on D
+     - +0.811 (sign-off, C)
+     - 0.000
+     - +0.044 (shift, fast, C); +0.075 (D)
+     - 0
+     - 0
+     - 881,348 (D)
+     - r18_gated_layouts.rst
+   * - 19
+     - release 2.0: make signoff with --record, make handoff and the release run from a clean checkout (commit be9b608), the kit's extra DRC rules, and its rebuild
+     - +0.797 (sign-off)
+     - 0.000
+     - +0.075 (shift, fast)
+     - 0
+     - 0 in sign-off; extra rules: Pad.dR 70 (recommended rule, listed)
+     - 881,348
+     - r19_release_2_0.rst
