@@ -263,4 +263,9 @@ What failed or went unchecked
   the other nine survivors.
 * Hold at 1.2 times the capacitance (own timing, an estimate for the fill) is +0.010 ns in shift at the
   fast corner, on the scan-in path from ``adc_a[2]``; release 1.1's estimate was +0.028 ns.
+* In the CI run of commit 06df280 (11 of 11 passed, 28 minutes) the proof's unbounded engine took
+  594 s on the peak finder without ``dp_rst`` and stopped at its time limit, and ``make prove`` then
+  counted that failure as a rejection. It now counts only a counterexample, and the proof runs a
+  bounded search of 40 cycles before the unbounded engine, which finds each of the five in under 10 s
+  (``make prove`` 73 s). A patch that changes only a comment fails the step.
 * Power rests on a simulation without cell delays, so glitch power is left out.

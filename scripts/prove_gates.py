@@ -467,38 +467,56 @@ def prove_by_correspondence(pair, work, seq, timeout):
     return status, ""
 
 
+MITER_SCRIPT = [
+    "[script]",
+    "read_json {pair}",
+    "miter -equiv -flatten -make_assert gold gate miter",
+    "hierarchy -top miter",
+    "setundef -zero -init",
+    "",
+    "[files]",
+    "{path}",
+]
+BMC_DEPTH = 40
+
+
+def run_miter(pair, work, name, options, engine, timeout):
+    folder = work / name
+    lines = ["[options]"] + options + ["", "[engines]", engine, ""] + MITER_SCRIPT
+    (work / f"{name}.sby").write_text("\n".join(lines).format(pair=pair.name, path=pair) + "\n")
+    result = run(["sby", "-f", "-d", str(folder), str(work / f"{name}.sby")], timeout=timeout)
+    text = result.stdout + result.stderr
+    verdict = re.search(r"DONE \((\w+)", text)
+    return result.returncode, verdict.group(1) if verdict else None, text, folder
+
+
 def prove_by_miter(pair, work, timeout, kept):
     pair = pair.with_name("pair_miter.json")
-    folder = work / "miter"
-    (work / "miter.sby").write_text("\n".join([
-        "[options]",
-        "mode prove",
-        "",
-        "[engines]",
-        "abc pdr",
-        "",
-        "[script]",
-        f"read_json {pair.name}",
-        "miter -equiv -flatten -make_assert gold gate miter",
-        "hierarchy -top miter",
-        "setundef -zero -init",
-        "",
-        "[files]",
-        str(pair),
-    ]) + "\n")
+    start = time.monotonic()
+
+    # a bounded search first, since a missed load condition shows within a few cycles of a reset
+    # and the unbounded engine can take minutes to return the same counterexample
     try:
-        result = run(["sby", "-f", "-d", str(folder), str(work / "miter.sby")], timeout=timeout)
+        code, verdict, text, folder = run_miter(pair, work, "bmc", ["mode bmc", f"depth {BMC_DEPTH}"], "abc bmc3",
+                                                 timeout / 4)
+        if verdict == "FAIL":
+            where = f"trace in {folder / 'engine_0'}" if kept else "rerun with --work DIR to keep the trace"
+            return False, f"outputs differ from the zero state within {BMC_DEPTH} cycles ({where})"
     except subprocess.TimeoutExpired:
-        return False, f"miter proof timed out after {timeout} s"
-    text = result.stdout + result.stderr
-    if result.returncode == 0 and "DONE (PASS" in text:
+        pass
+
+    remaining = timeout - (time.monotonic() - start)
+    try:
+        code, verdict, text, folder = run_miter(pair, work, "miter", ["mode prove"], "abc pdr", remaining)
+    except subprocess.TimeoutExpired:
+        return False, f"miter proof timed out after {timeout:.0f} s"
+    if code == 0 and verdict == "PASS":
         return True, ""
-    verdict = re.search(r"DONE \((\w+)", text)
-    if verdict and verdict.group(1) == "FAIL":
+    if verdict == "FAIL":
         where = f"trace in {folder / 'engine_0'}" if kept else "rerun with --work DIR to keep the trace"
         return False, f"outputs differ from the zero state ({where})"
     if verdict:
-        return False, f"miter proof ended {verdict.group(1)}"
+        return False, f"miter proof ended {verdict}"
     lines = [line for line in text.splitlines() if line.strip()]
     return False, "miter proof did not finish: " + " | ".join(lines[-3:])
 
@@ -647,7 +665,7 @@ def prove(args, work, lines):
         if budget < 10:
             reason += ", no time left for the miter proof"
         else:
-            method = "miter from zero state with " + (", ".join(held) or "no reset") + " held in the first cycle, abc pdr"
+            method = "miter from zero state with " + (", ".join(held) or "no reset") + " held in the first cycle, abc bmc3 to 40 cycles, then abc pdr"
             passed, miter_reason = prove_by_miter(pair, work, budget, bool(args.work))
             lines.append("miter           " + ("proven" if passed else miter_reason))
             if passed:

@@ -40,7 +40,8 @@ for patch in "$cases"/rejected/*.patch; do
   python3 scripts/prove_gates.py "$unit" --ref-dir "$out/reference" --rtl-dir "$copy/rtl" > "$copy.log" 2>&1
   status=$?
   last=$(tail -n 1 "$copy.log")
-  if [ "$status" -eq 1 ] && [[ $last == "PROOF FAIL $unit:"* ]]; then
+  # only a counterexample counts: a time-out or a tool error rejects nothing
+  if [ "$status" -eq 1 ] && [[ $last == "PROOF FAIL $unit:"*"outputs differ"* ]]; then
     echo "rejected as it must be, $label: $last"
   else
     echo "$label: the proof did not reject it (exit $status): $last"
