@@ -205,7 +205,7 @@ review of the gating plan.
      - The bench checks of release 1.2's patched sources leave CI once those
        sources are folded in.
      - CI's own timing
-     - fixed (run 19)
+     - fixed; 17 minutes on a clean clone (run 19)
    * - G1
      - A gate that follows only the sample valid skips the soft reset when it
        is written while channel A's FIFO is empty: the valid is low in the

@@ -267,5 +267,6 @@ What failed or went unchecked
   594 s on the peak finder without ``dp_rst`` and stopped at its time limit, and ``make prove`` then
   counted that failure as a rejection. It now counts only a counterexample, and the proof runs a
   bounded search of 40 cycles before the unbounded engine, which finds each of the five in under 10 s
-  (``make prove`` 73 s). A patch that changes only a comment fails the step.
+  (``make prove`` 73 s). A patch that changes only a comment fails the step. ``.ci/run`` on a clean
+  clone of fa44cb5, alone on the machine, passed all eleven steps in 17 minutes.
 * Power rests on a simulation without cell delays, so glitch power is left out.
