@@ -1,7 +1,7 @@
 package pdl_pkg;
 
   // size parameter
-  localparam int LANES = 8;
+  localparam int LANES = 12;
 
   // ring, queue and search geometry
   localparam int CHANNELS = 3;

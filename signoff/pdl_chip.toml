@@ -7,9 +7,25 @@ synth = "build/pdl_chip/1_synth.v"
 odb = "build/pdl_chip/6_final.odb"
 gds = "build/pdl_chip/6_final.gds"
 
-# core power at the workload (all but the pads) at least 15% below release 1.2's 56.785 mW, which
-# run 15 measured with this configuration and bench at the typical corner
+# release 3.0: the 12-lane grade of the requirements, at 40,000 searches per second or more
+[[goal]]
+figure = "lanes_built"
+value = "bench_lanes"
+min = 12
+max = 12
+
+[[goal]]
+figure = "search_rate"
+value = "115000000 / bench_search_cycles"
+min = 40000
+
+# energy per search at the workload, typical corner, no higher than release 2.0's 40.855 mW over
+# 28,076 searches per second (1.455 uJ); core power is the total less the pads
 [[goal]]
 figure = "core_power_mw"
 value = "power_mw - pad_power_mw"
-max = 48.267
+
+[[goal]]
+figure = "energy_per_search_uj"
+value = "(power_mw - pad_power_mw) * bench_search_cycles / 115000"
+max = 1.455
