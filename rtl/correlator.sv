@@ -43,8 +43,8 @@ module correlator
   localparam logic signed [6:0] FULL = 7'(CAPACITY);
   localparam logic signed [6:0] READY = 7'(WINDOW);
   localparam logic signed [6:0] STEP = 7'(LANES);
-  // the coefficient byte and the group clear are registered once per four lanes, so that each copy
-  // drives four multipliers and 88 sum bits instead of the whole lane block
+  // the coefficient byte and the step count behind the group clear are registered once per four
+  // lanes, so that each copy drives four multipliers and 88 sum bits instead of the whole lane block
   localparam int BLOCKS = (LANES + 3) / 4;
 
   // feeder state
@@ -73,8 +73,8 @@ module correlator
   logic [127:0]        coefficients;
   logic signed [21:0]  sums [LANES];
   logic signed [17:0]  products [LANES];
-  logic [7:0]          block_coefficient [BLOCKS];
-  logic                block_clear [BLOCKS];
+  logic [BLOCKS-1:0][7:0] block_coefficient;
+  logic [BLOCKS-1:0][3:0] block_step;
   logic [1:0]          insert_slot [CAPACITY];
   logic [CAPACITY-1:0] insert_here;
 
@@ -201,6 +201,7 @@ module correlator
       mac_active <= 1'b0;
       group <= '0;
       step <= '0;
+      block_step <= '0;
       lag_base <= '0;
       undecided <= '0;
       done_seen <= 1'b0;
@@ -212,6 +213,7 @@ module correlator
       mac_active <= 1'b0;
       group <= '0;
       step <= '0;
+      block_step <= '0;
       lag_base <= '0;
       undecided <= '0;
       done_seen <= 1'b0;
@@ -234,15 +236,18 @@ module correlator
         mac_active <= 1'b1;
         group <= '0;
         step <= '0;
+        block_step <= '0;
         lag_base <= '0;
       end else if (finish) begin
         mac_active <= 1'b0;
       end else if (load_next) begin
         group <= group + 8'd1;
         step <= '0;
+        block_step <= '0;
         lag_base <= lag_base + 11'(LANES);
       end else if (run) begin
         step <= step + 4'd1;
+        block_step <= {BLOCKS{step + 4'd1}};
       end
     end
   end
@@ -324,20 +329,17 @@ module correlator
       coefficients <= {coefficients[7:0], coefficients[127:8]};
     end
 
-    // each block's copy follows coefficients[7:0], and its clear is set in the cycle after a load,
-    // which is the step 0 of a group (a load starts a group, and only a load sets step to 0)
     for (int k = 0; k < BLOCKS; k++) begin
       if (mac_start) begin
         block_coefficient[k] <= deq_template[7:0];
       end else if (run) begin
         block_coefficient[k] <= coefficients[15:8];
       end
-      block_clear[k] <= load;
     end
 
     if (run) begin
       for (int j = 0; j < LANES; j++) begin
-        sums[j] <= (block_clear[j / 4] ? 22'sd0 : sums[j]) + 22'(products[j]);
+        sums[j] <= (block_step[j / 4] == '0 ? 22'sd0 : sums[j]) + 22'(products[j]);
       end
     end
   end
@@ -355,9 +357,8 @@ module correlator
   assert property (@(posedge clk) disable iff (!rst_n || dp_rst) feed_last |-> (feed_words == '0) && (inflight == '0));
   assert property (@(posedge clk) disable iff (!rst_n) fill <= FULL);
 
-  // the copies registered per block stand for the step counter and the rotating coefficient
-  assert property (@(posedge clk) disable iff (!rst_n || dp_rst) run |-> block_clear[0] == (step == '0));
-  assert property (@(posedge clk) disable iff (!rst_n || dp_rst) run |-> block_clear[BLOCKS - 1] == (step == '0));
+  // the copies registered per block stand for the step count and the rotating coefficient
+  assert property (@(posedge clk) disable iff (!rst_n) block_step[0] == step && block_step[BLOCKS - 1] == step);
   assert property (@(posedge clk) disable iff (!rst_n || dp_rst) run |-> block_coefficient[BLOCKS - 1] == coefficients[7:0]);
 
   // the start lead keeps the feeder ahead of every group, so a group never waits

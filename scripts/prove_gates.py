@@ -490,9 +490,58 @@ def run_miter(pair, work, name, options, engine, timeout):
     return result.returncode, verdict.group(1) if verdict else None, text, folder
 
 
-def prove_by_miter(pair, work, timeout, kept):
+AIGER_SCRIPT = [
+    "read_json {pair}",
+    "miter -equiv -flatten gold gate miter",
+    "hierarchy -top miter",
+    "setundef -zero -init",
+    "async2sync",
+    "techmap",
+    "opt -fast",
+    "dfflegalize -cell $_DFF_P_ 01",
+    "techmap",
+    "setundef -zero",
+    "aigmap",
+    "opt_clean",
+    "write_aiger -zinit {aiger}",
+]
+
+
+def run_dprove(pair, work, timeout):
+    """the miter as AIGER, proved by ABC's dprove (register correspondence, fraiging and induction), which
+    takes identical multipliers behind registers that are copies of each other in seconds"""
+    start = time.monotonic()
+    aiger = work / "miter.aig"
+    script = work / "aiger.ys"
+    script.write_text("\n".join(AIGER_SCRIPT).format(pair=pair, aiger=aiger) + "\n")
+    result = run(["yosys", "-q", "-l", str(work / "aiger.log"), "-s", str(script)], timeout=timeout)
+    if result.returncode != 0 or not aiger.is_file() or aiger.stat().st_size == 0:
+        lines = [line for line in (result.stdout + result.stderr).splitlines() if line.strip()]
+        return None, "yosys could not write the miter as AIGER: " + " | ".join(lines[-3:])
+    remaining = max(timeout - (time.monotonic() - start), 1)
+    # dprove leaves its unsolved miter in the folder it runs in
+    result = run(["yosys-abc", "-c", f"read_aiger {aiger}; strash; dprove"], timeout=remaining, cwd=work)
+    text = result.stdout + result.stderr
+    (work / "dprove.log").write_text(text)
+    if result.returncode == 0 and "Networks are equivalent" in text:
+        return True, ""
+    if "NOT EQUIVALENT" in text:
+        return False, "outputs differ from the zero state (dprove)"
+    lines = [line for line in text.splitlines() if line.strip()]
+    return None, "dprove did not decide: " + " | ".join(lines[-2:])
+
+
+def prove_by_miter(pair, work, timeout, kept, unbounded="pdr"):
     pair = pair.with_name("pair_miter.json")
     start = time.monotonic()
+
+    # dprove opens with a bounded search of its own
+    if unbounded == "dprove":
+        try:
+            proven, reason = run_dprove(pair, work, timeout)
+        except subprocess.TimeoutExpired:
+            return False, f"miter proof timed out after {timeout:.0f} s"
+        return bool(proven), reason
 
     # a bounded search first, since a missed load condition shows within a few cycles of a reset
     # and the unbounded engine can take minutes to return the same counterexample
@@ -665,8 +714,9 @@ def prove(args, work, lines):
         if budget < 10:
             reason += ", no time left for the miter proof"
         else:
-            method = "miter from zero state with " + (", ".join(held) or "no reset") + " held in the first cycle, abc bmc3 to 40 cycles, then abc pdr"
-            passed, miter_reason = prove_by_miter(pair, work, budget, bool(args.work))
+            search = "abc dprove" if args.unbounded == "dprove" else "abc bmc3 to 40 cycles, then abc pdr"
+            method = "miter from zero state with " + (", ".join(held) or "no reset") + f" held in the first cycle, {search}"
+            passed, miter_reason = prove_by_miter(pair, work, budget, bool(args.work), args.unbounded)
             lines.append("miter           " + ("proven" if passed else miter_reason))
             if passed:
                 reason = ""
@@ -691,6 +741,8 @@ def main():
     parser.add_argument("--tie", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--method", choices=["auto", "equiv", "miter"], default="auto")
     parser.add_argument("--seq", type=int, default=2)
+    parser.add_argument("--unbounded", choices=["pdr", "dprove"], default="pdr",
+                        help="the engine that proves the miter after the bounded search")
     parser.add_argument("--timeout", type=float, default=600)
     parser.add_argument("--work", help="keep the intermediate files in this folder")
     parser.add_argument("--report")

@@ -17,9 +17,19 @@ for unit in $units; do
   cp "$cases/release_1_2/$unit.sv" "$out/reference/" || exit 1
 done
 
+# the correlator's per-block copies of the coefficient byte and the step count have no counterpart in
+# release 1.2's unit, and the register correspondence stalls on the twelve multipliers behind them;
+# dprove finds the copies' correspondence by itself
+unit_options() {
+  case $1 in
+    correlator) echo "--method miter --unbounded dprove" ;;
+  esac
+}
+
 failed=0
 for unit in $units; do
-  if ! python3 scripts/prove_gates.py "$unit" --ref-dir "$out/reference" --report "$out/$unit.txt" > "$out/$unit.log" 2>&1; then
+  # shellcheck disable=SC2046
+  if ! python3 scripts/prove_gates.py "$unit" $(unit_options "$unit") --ref-dir "$out/reference" --report "$out/$unit.txt" > "$out/$unit.log" 2>&1; then
     tail -n 5 "$out/$unit.log"
     failed=1
   fi
@@ -37,7 +47,8 @@ for patch in "$cases"/rejected/*.patch; do
     failed=1
     continue
   fi
-  python3 scripts/prove_gates.py "$unit" --ref-dir "$out/reference" --rtl-dir "$copy/rtl" > "$copy.log" 2>&1
+  # shellcheck disable=SC2046
+  python3 scripts/prove_gates.py "$unit" $(unit_options "$unit") --ref-dir "$out/reference" --rtl-dir "$copy/rtl" > "$copy.log" 2>&1
   status=$?
   last=$(tail -n 1 "$copy.log")
   # only a counterexample counts: a time-out or a tool error rejects nothing

@@ -29,6 +29,9 @@ SMALL = [
     ("chained_gate", [], False, "gate chains are not modelled"),
     ("recoded", [], True, "PROOF PASS tally"),
     ("recoded", ["--method", "equiv"], False, "equivalence points unproven"),
+    ("recoded", ["--method", "miter", "--unbounded", "dprove"], True, "PROOF PASS tally"),
+    ("late_difference", [], False, "outputs differ from the zero state"),
+    ("late_difference", ["--method", "miter", "--unbounded", "dprove"], False, "outputs differ from the zero state (dprove)"),
 ]
 
 
