@@ -39,6 +39,10 @@ def main():
     parser.add_argument("--paths", type=int, default=5)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--gates", type=int, default=0, help="list the N thinnest setup slacks at clock gate enables")
+    parser.add_argument("--lanes", type=int, default=0,
+                        help="list the N thinnest setup slacks into the correlator's lane sums")
+    parser.add_argument("--placement", action="store_true",
+                        help="a placed DEF, timed with the placement estimate of the wires instead of a SPEF")
     parser.add_argument("--mode", help="one mode only")
     parser.add_argument("--corner", help="one corner only")
     parser.add_argument("--out", type=Path, default=Path("build/checks/slack"))
@@ -47,17 +51,24 @@ def main():
     config = check_clock.load_config(args.config)
     args.out.mkdir(parents=True, exist_ok=True)
     def session(mode, corner):
-        spef = scaled_spef(check_clock.find_spef(corner, args, config), args.cap_scale, args.out)
+        if args.placement:
+            if args.cap_scale != 1.0:
+                raise SystemExit("--cap-scale needs extracted parasitics, not --placement")
+            spef = None
+        else:
+            spef = scaled_spef(check_clock.find_spef(corner, args, config), args.cap_scale, args.out)
         environment = dict(os.environ)
         environment.update({
             "CLOCK_CHECK_LEFS": " ".join(str(Path(lef).resolve()) for lef in layout_files.kit_lefs()),
             "CLOCK_CHECK_LIBS": " ".join(str(lib.resolve()) for lib in check_clock.corner_libs(corner, config)),
             "CLOCK_CHECK_DEF": str(Path(args.def_file).resolve()),
-            "CLOCK_CHECK_SPEF": str(spef.resolve()),
+            "CLOCK_CHECK_SPEF": str(spef.resolve()) if spef else "",
+            "CLOCK_CHECK_RC": str(layout_files.PLATFORM_LEF_DIR.parent / "setRC.tcl"),
             "CLOCK_CHECK_SDC": " ".join(mode["sdc"]),
             "CLOCK_CHECK_ROOT": str(Path.cwd()),
             "REPORT_PATHS": str(args.paths),
             "REPORT_GATES": "1" if args.gates else "0",
+            "REPORT_LANES": str(args.lanes),
         })
         log = args.out / f"{mode['name']}_{corner}.x{args.cap_scale:g}.log"
         with open(log, "w") as stream:
@@ -74,7 +85,7 @@ def main():
         outcomes = list(pool.map(lambda item: session(*item), sessions))
 
     failed = False
-    print(f"capacitance x{args.cap_scale:g}")
+    print("placement estimate" if args.placement else f"capacitance x{args.cap_scale:g}")
     print(f"{'mode':<8} {'corner':<18} {'setup':>8} {'hold':>8}  thinnest hold ends")
     for (mode, corner), (code, log) in zip(sessions, outcomes):
         text = log.read_text(errors="replace")
@@ -95,6 +106,14 @@ def main():
                 failed = True
             for slack, gate in gates[:args.gates]:
                 print(f"    gate enable {slack:+.3f}  {gate}")
+        if args.lanes:
+            lanes = sorted((float(line.split()[1]), line.split()[2], line.split()[3])
+                           for line in text.splitlines() if line.startswith("LANE_PATH "))
+            if not lanes:
+                print(f"{mode['name']:<8} {corner:<18} no lane sum was timed; see {log}")
+                failed = True
+            for slack, end, start in lanes[:args.lanes]:
+                print(f"    lane {slack:+.3f}  {start} -> {end}")
     return 1 if failed else 0
 
 

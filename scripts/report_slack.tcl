@@ -4,17 +4,27 @@ foreach lef $::env(CLOCK_CHECK_LEFS) { read_lef $lef }
 foreach lib $::env(CLOCK_CHECK_LIBS) { read_liberty $lib }
 read_def $::env(CLOCK_CHECK_DEF)
 
+# without parasitics the wires are estimated from the placement
 set spef $::env(CLOCK_CHECK_SPEF)
-set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
+if {$spef ne ""} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
+}
 
-set ::clock_tree_built 1
+# a placed design has no tree yet, so its clocks stay ideal
+set ::clock_tree_built [expr {$spef ne ""}]
 cd $::env(CLOCK_CHECK_ROOT)
 foreach sdc $::env(CLOCK_CHECK_SDC) { source $sdc }
-foreach clock [all_clocks] {
-    if {![$clock is_virtual]} { set_propagated_clock $clock }
+if {$::clock_tree_built} {
+    foreach clock [all_clocks] {
+        if {![$clock is_virtual]} { set_propagated_clock $clock }
+    }
+}
+if {$spef eq ""} {
+    source $::env(CLOCK_CHECK_RC)
+    estimate_parasitics -placement
 }
 sta::set_analysis_type_cmd on_chip_variation
 set_cmd_units -time ns
@@ -47,5 +57,23 @@ if {$::env(REPORT_GATES)} {
         }
     }
     report_checks -to $gate_pins -path_delay max -group_path_count 3 -fields {slew cap input_pins} -digits 3
+}
+# accumulate into the correlator's lane sums
+if {$::env(REPORT_LANES) > 0} {
+    set lane_pins [get_pins -of_objects [get_cells -hierarchical u_core.u_correlator.sums*] -filter "direction == input"]
+    # the path ends are read out first, since a report in between frees them
+    set lane_ends {}
+    foreach end [find_timing_paths -to $lane_pins -path_delay max -group_path_count $::env(REPORT_LANES) -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend lane_ends [list [expr {1e9 * [$end slack]}] [get_full_name [$end pin]]]
+    }
+    foreach lane_end $lane_ends {
+        lassign $lane_end slack end_pin
+        sta::redirect_string_begin
+        report_checks -to [get_pins $end_pin] -path_delay max
+        set start "unknown"
+        regexp {Startpoint: (\S+)} [sta::redirect_string_end] -> start
+        puts [format "LANE_PATH %.3f %s %s" $slack $end_pin $start]
+    }
+    report_checks -to $lane_pins -path_delay max -group_path_count 1 -fields {slew cap input_pins fanout} -digits 3
 }
 puts "SLACK_DONE"
