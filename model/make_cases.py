@@ -252,13 +252,14 @@ def histogram():
             (long_count(), EXACT)]
 
 
-def long_count(pairs=256):
-    # one count bin of channel C carried to 256, one search per pair
+def long_count(pairs=513):
+    # one count bin of channel C and SEARCHES carried past 512, one search per pair. Bit 9 of SEARCHES is
+    # reached nowhere else, and the runs have no room for a second segment this long.
     period = -(-round(search_samples(LANES, 110) + 40) // 4) * 4
     events = []
     for number in range(pairs):
         events += pair(300 + period * number, 2, 1100)
-    return Segment("count past 8 bits", channels(), events, setup=enable())
+    return Segment("count past 9 bits", channels(), events, setup=enable())
 
 
 def calibration():
