@@ -6,7 +6,8 @@ The chip is seen through three ADC input buses with their clock, a report port
 that sends one 64-bit record per matched pulse pair, an SPI target with the
 register map and histogram readout, an interrupt, and the clock, reset and test
 pins. Every pin is a pad. The function behind the registers is described in the
-PENNYROYAL-PDL specification, and its figures are given for ``LANES`` = 8.
+PENNYROYAL-PDL specification, and its figures are given for ``LANES`` = 12,
+the grade of release 3.0.
 
 
 Pins
@@ -285,12 +286,12 @@ DROPPED_LATE, SEARCHES and RECORDS) are also cleared by the soft reset.
    * - 0x001
      - CONFIG
      - RO
-     - 0x0A061008
+     - 0x0EA4100C
      - ``[4:0]`` LANES, ``[12:8]`` queue depth (16), ``[27:16]`` ``D_KEEP``
    * - 0x002
      - CONFIG2
      - RO
-     - 0x00000023
+     - 0x00000027
      - ``[11:0]`` ``D_START``
    * - 0x003
      - CTRL
@@ -372,9 +373,10 @@ DROPPED_LATE, SEARCHES and RECORDS) are also cleared by the soft reset.
      - bin of channel ``c``, ``t`` = 0 charge (32 bits), ``t`` = 1 count (16
        bits, zero-extended)
 
-CONFIG and CONFIG2 are given at 8 lanes, where ``D_KEEP`` is 2,566 and
-``D_START`` is 35. Every RW register reads back the value written, DEAD_TIME
-included, except that ROUND_TRIP follows the calibration updates.
+CONFIG and CONFIG2 are given at 12 lanes, where ``D_KEEP`` is 3,748 and
+``D_START`` is 39. CONFIG tells the grades apart (see `Identification`_). Every
+RW register reads back the value written, DEAD_TIME included, except that
+ROUND_TRIP follows the calibration updates.
 
 .. list-table:: CTRL
    :header-rows: 1
@@ -424,8 +426,8 @@ The counters are 32 bits and wrap from 0xFFFFFFFF to 0. The core cycle counter
 is a free-running 20-bit counter, and it and DONE_STAMP are reset by ``rst_n``
 only. The mean search time is the difference of two DONE_STAMP cycle fields,
 modulo 2^20, divided by the difference of their search fields, modulo 2^12.
-The cycle field wraps every 9.12 ms, about 255 searches at 8 lanes, so the two
-reads must be less than that apart.
+The cycle field wraps every 9.12 ms, about 380 searches of a saturated
+correlator at 12 lanes, so the two reads must be less than that apart.
 
 
 Interrupts
@@ -508,13 +510,16 @@ modulo 2^32. Every outcome is counted, also when several occur in one cycle.
 Pulses in flight at a soft reset are discarded with the counters, so the
 equality holds again from zero.
 
-At 8 lanes an entry is kept for 25.66 us after its ``t0``, less than the
-35.6 us of one search. DROPPED_LATE therefore also counts pulses that would
-have had to wait for a whole search, such as the second of two pulses that
-arrive together. A reflection that an undecided search of its channel may
-still absorb is kept past its deadline until that search decides, so a
-short-lag reflection is counted MATCHED, not DROPPED_LATE. The derivation is in
-the PENNYROYAL-PDL specification, section Deadline.
+An entry is kept for 37.48 us after its ``t0``, longer than the 23.8 us of one
+search, so a pulse that waits for one search is still searched, and the late
+drop acts later than in the 8-lane grade. DROPPED_LATE counts pulses that
+would have had to wait for more than one search, such as the third of three
+pulses that arrive together, while the second is searched. A reflection that
+an undecided search of its channel may still absorb is kept past its deadline
+until that search decides, so a reflection absorbed by the match is counted
+MATCHED, not DROPPED_LATE. Only a reflection whose pulse's search started late,
+after a wait in the queue, can pass its deadline before that decision. The
+derivation is in the PENNYROYAL-PDL specification, section Deadline.
 
 
 Requests that meet
@@ -593,9 +598,14 @@ read command takes at least 640 ns.
 Identification
 ==============
 
-ID identifies the register map, not the layout. Releases 1.2 and 2.0 read
-0x50444C32, because release 2.0 keeps the register map and function of release
-1.2 exactly and changes only the implementation. A host tells release 1.2 from
-release 2.0 only by the package marking. Releases 1.0 and 1.1 read 0x50444C31
-and have no record interrupt, so bits 31:4 of their IRQ_STATUS and IRQ_ENABLE
+ID identifies the register map, not the layout or the number of lanes.
+Releases 1.2, 2.0 and 3.0 read 0x50444C32, because releases 2.0 and 3.0 keep
+the register map of release 1.2 exactly. Release 2.0 also keeps the function of
+release 1.2 and changes only the implementation, so a host tells release 1.2
+from release 2.0 only by the package marking. Release 2.0 is the 8-lane grade
+and release 3.0 the 12-lane grade, and software tells them apart by CONFIG,
+whose LANES field (bits 4:0) reads 8 in the 8-lane grade and 12 in the 12-lane
+grade. ``D_KEEP`` in CONFIG and ``D_START`` in CONFIG2 follow from LANES and
+differ between the grades as well. Releases 1.0 and 1.1 read 0x50444C31 and
+have no record interrupt, so bits 31:4 of their IRQ_STATUS and IRQ_ENABLE
 read 0.

@@ -21,15 +21,18 @@ are no hardened partitions, so the clock tree is built in one view of the whole
 core.
 
 The size parameter is ``LANES`` in ``pdl_pkg``, which may be set from 8 to 16.
-It is set to 8. Whole-chip synthesis gave 37,316 standard cells at 8 lanes,
-39,989 at 12 and 42,586 at 16, against 32,000 planned, and 8 is the nearest
-(Run 01: cell count against LANES). The cost is search time. A search takes
-4,096 multiply cycles at 8 lanes, so a saturated correlator is expected to
-complete about 28,000 searches per second. The 40,000 pairs per second of the
-requirement were set for 12 lanes. Every figure below is given for 8 lanes
-unless a formula is shown. What is seen at the pins and registers is specified
-in the PENNYROYAL-PDL interface specification, and the pinout and hand-off in
-the PENNYROYAL-PDL integration notes.
+At first synthesis it was set to 8, the nearest to the 32,000 cells planned,
+since whole-chip synthesis gave 37,316 standard cells at 8 lanes, 39,989 at 12
+and 42,586 at 16 (Run 01: cell count against LANES). Release 3.0 sets it to 12,
+the planned size of the requirements, which gives the search rate that the
+requirements describe for about 2,700 more cells, in the same die and outline.
+A search takes 2,736 multiply cycles, and a saturated correlator completes the
+search rate of about 40,000 per second that the requirements describe (see
+`Search overhead`_). Every
+figure below is given for 12 lanes unless a formula is shown. What is seen at
+the pins and registers is specified in the PENNYROYAL-PDL interface
+specification, and the pinout and hand-off in the PENNYROYAL-PDL integration
+notes.
 
 
 Clocks and modes
@@ -371,8 +374,8 @@ MATCHED, without a record or a histogram update. This absorbs the reflection,
 which crosses the threshold on its own and would otherwise be searched as a
 pulse. Without it about half the searches under saturation go to reflections,
 which halves the matched pairs per second while the search rate still meets
-its limit. At 8 lanes a reflection with a short lag can expire before the
-match, as described in `Deadline`_.
+its limit. A reflection can expire before the match only when the search of
+its own pulse started late, as described in `Deadline`_.
 
 Correlator and peak finder
 --------------------------
@@ -382,15 +385,21 @@ The correlation over the whole look-ahead is::
    corr(L) = sum over k = 0 .. 15 of template[k] * s10[t0 + L + k]
              L = 0 .. 2047, signed 22 bits
 
-The lags are computed in ``G = ceil(2048 / LANES)`` groups (256 at 8 lanes).
+The lags are computed in ``G = ceil(2048 / LANES)`` groups (171 at 12 lanes).
 Group ``g`` computes lags ``g*LANES`` to ``g*LANES + LANES - 1`` in 16 cycles,
 with template coefficient ``k`` broadcast to every lane in cycle ``k``. Lags of
-2,048 and above in the last group are ignored. A shift register feeds lane
-``j`` the sample ``s10[t0 + g*LANES + j + k]`` in cycle ``k``, which takes a
-window of ``N_WIN = LANES + 15`` samples (23) per group and ``LANES`` new samples
-from one group to the next. The feeder reads ring words two words (8 samples,
-``FEED_LEAD``) ahead of the window. An RTL assertion checks that every ring word
-read has been written and has not yet been overwritten.
+2,048 and above in the last group are ignored, which at 12 lanes are lags 2,048
+to 2,051 of group 170. A shift register feeds lane ``j`` the sample
+``s10[t0 + g*LANES + j + k]`` in cycle ``k``, which takes a window of
+``N_WIN = LANES + 15`` samples (27) per group and ``LANES`` new samples, three
+ring words, from one group to the next. The feeder reads ring words two words
+(8 samples, ``FEED_LEAD``) ahead of the window. An RTL assertion checks that
+every ring word read has been written and has not yet been overwritten.
+
+The lanes stand in blocks of four. Each block has its own registered copy of
+the coefficient byte (``block_coefficient``) and of the group clear that starts
+the lane sums at step 0 of each group (``block_clear``), so that each copy
+drives four multipliers and 88 sum bits rather than the whole row of lanes.
 
 The correlator asks the queue for the next entry during the last two groups of
 a search and fills its window during the last group, so the next search
@@ -400,13 +409,14 @@ search, because it may be that search's reflection. The correlator then waits
 for the decision, which comes about 9 cycles after the last multiply, and
 starts the entry only if the match has not absorbed it.
 
-The peak finder takes the lanes of each group one per cycle and keeps the
-largest ``corr(L)`` over ``MIN_LAG <= L <= 2047`` as ``best`` (the smallest lag
-wins a tie) and ``ref = corr(0)``. The search matches when ``ref > 0`` and
-``best * 64 >= ref * MATCH_RATIO``, both sides compared as signed 30-bit
-products, so a negative ``best`` never matches. Every decision increments
-SEARCHES, and DONE_STAMP latches the new count with the core cycle counter. An
-unmatched search is counted in UNMATCHED. A matched search goes to
+The peak finder takes the lanes of each group one per cycle, 12 in every 16
+cycles, and stops at lag 2,047, so it takes eight lanes of the last group. It
+keeps the largest ``corr(L)`` over ``MIN_LAG <= L <= 2047`` as ``best`` (the
+smallest lag wins a tie) and ``ref = corr(0)``. The search matches when
+``ref > 0`` and ``best * 64 >= ref * MATCH_RATIO``, both sides compared as
+signed 30-bit products, so a negative ``best`` never matches. Every decision
+increments SEARCHES, and DONE_STAMP latches the new count with the core cycle
+counter. An unmatched search is counted in UNMATCHED. A matched search goes to
 the position unit and sends the queue an absorption request for its channel
 at ``t0 + L``. The queue then gives one MATCHED count for the search and one
 for each entry it absorbs.
@@ -475,7 +485,7 @@ A matched search, calibration included, commits one record into a four-entry
 FIFO in the core domain, and RECORDS counts it. If the FIFO is full, the
 position unit holds the result and the correlator starts no further search
 until it is taken. This cannot happen at the rated load, because a record takes
-139 ns to send and a search about 36 us. The serializer runs on
+139 ns to send and a search about 24 us. The serializer runs on
 ``report_div_clk`` and sends a record as eight bytes, and ``report_data`` is 0
 between records. The record format and framing are in the interface
 specification.
@@ -539,11 +549,11 @@ reset reaches none of them.
 Search timing
 =============
 
-The ring is written at ``100 / 115 = 20 / 23`` samples per core cycle. A search
-reads ``LANES`` new samples per 16 cycles, 0.5 per cycle at 8 lanes, which is
-slower than the writer. Once a search has started the reader therefore never
-overtakes the writer, and the last lag group, not the first sample, sets the
-deadline.
+The ring is written at ``100 / 115 = 20 / 23`` samples per core cycle (0.87).
+A search reads ``LANES`` new samples per 16 cycles, 0.75 per cycle at 12 lanes,
+which is slower than the writer. Once a search has started the reader therefore
+never overtakes the writer, and the last lag group, not the first sample, sets
+the deadline.
 
 Start rule
 ----------
@@ -556,12 +566,12 @@ With one word (4 samples) of margin::
 
    D_START = max over g of (g*LANES + N_WIN + FEED_LEAD - floor(16g * 20/23)) + 4
 
-At 8 lanes the maximum is at ``g = 0``, where the term is
-``N_WIN + FEED_LEAD = 23 + 8``, so ``D_START`` is 35 samples (0.35 us after
+At 12 lanes the maximum is at ``g = 0``, where the term is
+``N_WIN + FEED_LEAD = 27 + 8``, so ``D_START`` is 39 samples (0.39 us after
 ``t0``). From 14 lanes up the search reads faster than the writer and the
 maximum moves to the last group. An entry becomes eligible when the sweep next
 visits it, which can add up to about 19 cycles, and the queue read and window
-fill follow. A search on an idle correlator therefore starts some 60 samples
+fill follow. A search on an idle correlator therefore starts some 65 samples
 after ``t0``.
 
 Deadline
@@ -579,25 +589,25 @@ two words ahead::
    :header-rows: 1
    :widths: 32 12 20 18 18
 
-   * - Limit at 8 lanes
+   * - Limit at 12 lanes
      - Group
      - First sample past ``t0``
      - Writer advance
      - Lead
    * - last lag group (``D_KEEP``)
-     - 255
+     - 170
      - 2,040
-     - 3,562
-     - 2,566
+     - 2,380
+     - 3,748
    * - first sample
      - 0
      - 0
      - 14
      - 4,074
 
-An entry is kept while its lead is at most 2,566 samples, so it expires
-25.66 us after ``t0``. A rule set on the first sample alone would keep leads
-from 2,567 to 4,074 whose later groups read samples already overwritten. The
+An entry is kept while its lead is at most 3,748 samples, so it expires
+37.48 us after ``t0``. A rule set on the first sample alone would keep leads
+from 3,749 to 4,074 whose later groups read samples already overwritten. The
 sweep checks the lead of a queued entry every 16 cycles, and the lead of the
 held entry is checked every cycle until its search starts. That check runs on
 a registered count, so the lead at the first multiply is at most
@@ -605,35 +615,46 @@ a registered count, so the lead at the first multiply is at most
 the end of the group, while the feeder has it in the window before the group
 begins, so the excess stays within the margin.
 
-At 8 lanes a search (4,096 cycles, 35.6 us) outlasts ``D_KEEP``. An entry that
-has to wait for a whole search is therefore dropped as late, and a pulse is
-searched only if its search can start within 25.66 us of its ``t0``. A pulse
-that arrives while a search runs can be the next one searched only if its
-``t0`` comes at least 3,562 - 2,566 = 996 samples (about 10 us) after that
-search started. Of two pulses on two channels at one sample, with the
-correlator idle, one is searched and the other is dropped as late.
+A search (2,736 cycles, in which the writer advances 2,380 samples, 23.8 us)
+is shorter than ``D_KEEP`` (37.48 us). An entry that waits behind one search is
+therefore kept, and a pulse is dropped as late only if its search cannot start
+within 37.48 us of its ``t0``. That takes more than one search ahead of it,
+because a wait for one search leaves a lead of about 2,450 samples at the
+start, while two whole searches take 4,760 samples. A pulse that arrives while
+a search runs is kept if it is the next one searched, and so is an entry that
+was already queued when that search started, if its lead was then at most
+3,748 - 2,380 = 1,368 samples (13.7 us). Of two pulses on two channels at one
+sample, with the correlator idle, both are searched, the second at a lead of
+about 2,450 samples. A third pulse at the same sample would wait for two
+searches and is dropped as late.
 
-A reflection with a short lag would expire in the same way before the search
-of its own pulse decides. The decision comes some 3,630 samples after ``t0`` (a
-start lead of about 60 samples and 4,105 cycles of search and compare), and a
-reflection at lag ``L`` passes ``D_KEEP`` once the writer reaches
-``t0 + L + 2,566``, which happens first for lags below about 1,060 samples
-(10.6 us). The queue therefore records each started search until its decision,
-and an entry of that search's channel whose ``t0`` lies within the absorption
-window of the search (``t0`` to ``t0`` + 2,055) is exempt from the late drop
-meanwhile. Such an entry is never started, since its window is no longer whole.
-When the decision comes, an absorbed entry is counted MATCHED and any other
-exempt entry that is late is dropped as late by the normal sweep.
+A reflection at lag ``L`` passes ``D_KEEP`` once the writer reaches
+``t0 + L + 3,748``. The search of its own pulse decides 2,745 cycles (2,387
+samples) of search and compare after it starts, so a reflection expires before
+that decision when ``L`` is below the start lead of the search less 1,361
+samples. On an idle correlator the start lead is about 65 samples and the
+decision comes some 2,450 samples after ``t0``, before any reflection can
+expire. A reflection can expire first only when its pulse waited in the queue:
+after a wait for one search (a start lead of about 2,450 samples) at lags below
+about 1,090 samples (10.9 us), and at every lag once the start lead passes about
+3,410 samples. The queue therefore records each started search until its
+decision, and an entry of that search's channel whose ``t0`` lies within the
+absorption window of the search (``t0`` to ``t0`` + 2,055) is exempt from the
+late drop meanwhile. The exemption thus still acts, but only behind a search
+that started late. Such an entry is never started, since its window is no
+longer whole. When the decision comes, an absorbed entry is counted MATCHED and
+any other exempt entry that is late is dropped as late by the normal sweep.
 
 Search overhead
 ---------------
 
-The multiply phase is ``16 * G`` cycles, 4,096 at 8 lanes, which is exactly
-32,768 / 8 because 8 divides 2,048. The limit of 32,768 / ``LANES`` + 110
-cycles per search (4,206 cycles, 36.57 us) therefore leaves the whole 110
-cycles for the fixed overhead. The items below are design targets, counted on
-the path from one search to the next when nothing overlaps. The measured
-overhead is the workload run's search cycles less 32,768 / ``LANES``.
+The multiply phase is ``16 * G`` cycles, 16 x 171 = 2,736 at 12 lanes, which
+is 5.3 cycles above 32,768 / 12 = 2,730.67 because 12 does not divide 2,048.
+The limit of 32,768 / ``LANES`` + 110 cycles per search (2,840.67 cycles,
+24.70 us) therefore leaves 104.7 of the 110 cycles for the fixed overhead. The
+items below are design targets, counted on the path from one search to the next
+when nothing overlaps. The measured overhead is the workload run's search
+cycles less 32,768 / ``LANES``.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +668,8 @@ overhead is the workload run's search cycles less 32,768 / ``LANES``.
      - lane sums registered after the last coefficient
    * - peak compare
      - 8
-     - compare the last group's lanes with ``best``, one lane per cycle
+     - compare the last group's lanes up to lag 2,047 with ``best``, one lane
+       per cycle
    * - decision
      - 3
      - match test, SEARCHES, DONE_STAMP and the absorption request, and the
@@ -658,18 +680,18 @@ overhead is the workload run's search cycles less 32,768 / ``LANES``.
        through the two-cycle macro read
    * - window fill
      - 12
-     - read the six or seven ring words of the first window through the
+     - read the seven or eight ring words of the first window through the
        two-cycle read
    * - total
      - 34
-     - limit 110
+     - limit 104.7
 
 A write at the ring macro being read, or an enqueue at the queue macro, can
 delay the queue read or window fill by a few cycles. In normal operation the
 queue read and window fill of the next search overlap the last two groups of
 the current one, and its drain, compare and decision overlap the first group
-of the next, so a saturated correlator is expected to take about 4,098 cycles
-per search. When the next entry may be a reflection of the running search, the
+of the next, so a saturated correlator is expected to take about 2,736 cycles
+per search, the multiply phase alone. When the next entry may be a reflection of the running search, the
 correlator waits for the decision and starts about 12 cycles after the last
 multiply. Only when that entry is absorbed do a new queue read and window fill
 follow, which costs the full 34.
@@ -683,21 +705,33 @@ follow, which costs the full 34.
      - Time (us)
      - Searches per second
    * - expected, overlapped
-     - 4,098
-     - 35.63
-     - about 28,000
+     - 2,736
+     - 23.79
+     - about 42,000
    * - at the targets, nothing overlapped
-     - 4,130
-     - 35.91
-     - 27,845
+     - 2,770
+     - 24.09
+     - 41,516
    * - limit
-     - 4,206
-     - 36.57
-     - 27,342
+     - 2,840.67
+     - 24.70
+     - 40,484
+   * - measured, workload run of run 20
+     - 2,756.4
+     - 23.97
+     - 41,721
 
-The search rate is shared by the three channels. The 40,000 pairs per second of
-the requirement correspond to the limit at 12 lanes (2,840.67 cycles) and are
-not reached at 8 lanes.
+The search rate is shared by the three channels. The requirements give about
+40,000 pairs per second at 12 lanes, one search for each discharge, so the
+target is a search rate of 40,000 per second or more, which the limit (2,840.67
+cycles, 40,484 per second) meets. Run 20, the first run at 12 lanes, measured
+2,756.4 cycles between search completions on the locked testbench's workload
+run while the correlator was saturated, an overhead of 2,756.4 - 2,730.67 =
+25.7 cycles. The measured figure lies above the overlapped one because at the
+workload the next entry is often a possible reflection of the running search,
+for which the correlator waits for the decision. Matched pairs per second
+(36,034 in the same run) are fewer than searches, since not every searched
+pulse has its reflection within reach.
 
 
 Memories
@@ -1047,7 +1081,7 @@ Peak workload
 
 The peak workload has all three channels enabled, with every pulse a discharge
 followed by its far-end reflection at a lag between 300 and 1,900 samples.
-Each channel gets a discharge about every 99 us at 8 lanes, a third of that
+Each channel gets a discharge about every 66 us at 12 lanes, a third of that
 apart from channel to channel, so the three channels together offer about 1.09
 discharges per search and the correlator is saturated. Every matched pair
 updates its histogram, and the SPI host reads counters and histogram bins
@@ -1103,7 +1137,8 @@ Budgets
      - 32,000 planned, 64,000 ceiling
      - sign-off size
    * - throughput
-     - 32,768 / ``LANES`` + 110 cycles per search at most, 4,206 at 8 lanes
+     - 32,768 / ``LANES`` + 110 cycles per search at most, 2,840.67 at 12
+       lanes
      - sign-off goal on the workload run's figures
 
 Static drop and current density scale with the load, so each limit at 1.25
@@ -1307,7 +1342,8 @@ Metal2 to Metal5 and Via1 to Via4. Its function is now in the sources. Release
 the clock gates of section Clock gating and draws the metal fill on grids fixed
 to the die. Its core power at the peak workload is 40.855 mW at the typical
 corner, 28% below release 1.2's 56.785 mW (PENNYROYAL-PDL power and
-electromigration report).
+electromigration report). Release 3.0 sets ``LANES`` to 12 and keeps release
+2.0's register map, die and outline.
 
 Release 1.2's GDS stage removed the squares of the second metal fill that stood
 closer than 0.42 um to another, because the fill of that time aligned the
@@ -1336,9 +1372,10 @@ invariant in the interface specification. Its runs are selected by plusarg.
        values, undefined addresses and field widths
    * - ``+test=deadline``
      - with a channel C search running, an A pulse that waits less than
-       ``D_KEEP`` is searched and a B pulse 5.0 us after it is dropped as
-       late, a B pulse placed later is kept, and a burst of twenty pulses
-       fills the queue and leaves entries that expire together
+       ``D_KEEP`` is searched and a B pulse 5.0 us after it, which waits for
+       both searches, is dropped as late, a B pulse placed later is kept, and
+       a burst of twenty pulses fills the queue and leaves entries that expire
+       together
    * - ``+test=workload``
      - the peak workload, search cycles against the limit, matched pairs per
        second, and every record interrupt serviced and counted against
@@ -1350,13 +1387,15 @@ invariant in the interface specification. Its runs are selected by plusarg.
      - a write in the first frame after ``rst_n``, ``rst_n`` in mid-frame,
        ``spi_cs_n`` rising half a period after the last edge of a write
    * - ``+test=reflection``
-     - reflections at lags of 400 to 1,700 samples, none searched, the one at
-       1,700 absorbed as MATCHED and the shorter ones dropped as late before
-       their pulse's search decides
+     - reflections at lags of 400 to 1,990 samples, none searched and each
+       absorbed as MATCHED, and discharges each followed by pulses on the
+       other channels, where a pulse searched after a whole search keeps the
+       later pulses of its channel past ``D_KEEP`` until it decides, and they
+       are then absorbed or dropped as late
    * - ``+test=coincident``
      - with the correlator idle, pulses on A and B at one sample and on A and
-       C 7.0 us apart, where A is searched and the other pulse, which would
-       wait for a whole search, is dropped as late
+       C 7.0 us apart, where A is searched first and the other pulse, which
+       waits for the search of A, is searched after it and matched
    * - ``+test=resets``
      - each reset alone in mid-traffic at its minimum length, together, and an
        access in the first cycle after each, and the record interrupt left set
