@@ -8,11 +8,12 @@ TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 CTS_HOOK ?= tools/cts_hook.tcl
 ROUTE_HOOK ?= tools/route_hook.tcl
 ROUTE_LAYERS_HOOK ?= tools/route_layers_hook.tcl
+ROUTE_TEST_HOOK ?= tools/route_test_hook.tcl
 FINISH_HOOK ?= tools/finish_hook.tcl
 
-export FAST_LIBS TYP_LIBS CTS_HOOK ROUTE_HOOK ROUTE_LAYERS_HOOK FINISH_HOOK
+export FAST_LIBS TYP_LIBS CTS_HOOK ROUTE_HOOK ROUTE_LAYERS_HOOK ROUTE_TEST_HOOK FINISH_HOOK
 
-.PHONY: cts test_hold route finish gds views eco handoff
+.PHONY: cts test_hold route route_test finish gds views eco handoff
 cts: $(RESULTS)/5_cts.odb
 
 $(RESULTS)/5_cts.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
@@ -41,13 +42,23 @@ $(RESULTS)/5_route.sha256: $(RESULTS)/5_test_hold.odb $(SDC_FILE) flow/settings.
 $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(RESULTS)/5_route.sha256
 	$(call run_stage,$(run_layout) flow/route.tcl,$(RESULTS)/5_route.odb $(RESULTS)/5_route.def)
 
+route_test: $(RESULTS)/5_route_test.odb
+
+$(RESULTS)/5_route_test.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(THREADS)
+$(RESULTS)/5_route_test.sha256: $(RESULTS)/5_route.odb constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).capture.sdc \
+    flow/settings.tcl flow/route_test.tcl $(ROUTE_TEST_HOOK) $(ROUTE_LAYERS_HOOK) FORCE
+	$(content_stamp)
+
+$(RESULTS)/5_route_test.odb $(RESULTS)/5_route_test.def &: $(RESULTS)/5_route_test.sha256
+	$(call run_stage,$(run_layout) flow/route_test.tcl,$(RESULTS)/5_route_test.odb $(RESULTS)/5_route_test.def)
+
 finish: $(RESULTS)/6_final.odb $(RESULTS)/6_final.png
 
 FINAL_VIEWS := $(RESULTS)/5_fill.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
   $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(RESULTS)/6_final.$(corner).spef)
 
 $(RESULTS)/6_final.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
-$(RESULTS)/6_final.sha256: $(RESULTS)/5_route.odb $(SDC_FILE) flow/settings.tcl flow/finish.tcl $(FINISH_HOOK) FORCE
+$(RESULTS)/6_final.sha256: $(RESULTS)/5_route_test.odb $(SDC_FILE) flow/settings.tcl flow/finish.tcl $(FINISH_HOOK) FORCE
 	$(content_stamp)
 
 # one target runs the stage, so that its log keeps one name whichever view is asked for

@@ -11,7 +11,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_db $results/5_route.odb
+read_db $results/5_route_test.odb
 set ::clock_tree_built 1
 read_constraints
 
