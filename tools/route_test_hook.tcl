@@ -1,0 +1,10 @@
+# each test mode's hold on extracted wires; capture's constraints are read over shift's, which they
+# override, as in the test-mode stage before routing
+foreach mode {shift capture} {
+  read_sdc constraints/$::env(DESIGN).$mode.sdc
+  repair_routed_timing -hold_margin $routed_test_hold_margin \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+}
+
+# markers left by the detailed router are mended in place, and the count that remains is recorded
+puts $report "drc_markers [finish_route]"
