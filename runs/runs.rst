@@ -184,3 +184,21 @@ Runs
      - 0 in sign-off; extra rules: Pad.dR 70 (recommended rule, listed)
      - 881,348
      - r19_release_2_0.rst
+   * - 20
+     - 12 lanes: cases and bench, synthesis and placement, congestion of the correlator's corner before routing, the proofs at 12 lanes
+     - +0.738 (placement, flow)
+     - 0.000
+     - n/a
+     - 0
+     - n/a
+     - 857,333 placed
+     - r20_twelve_lanes.rst
+   * - 21
+     - the 12-lane layouts A to E: sign-off's slack, electrical, clocks and power on A, B, C and E, the own checks on the flow's parasitics
+     - +0.748 (sign-off, E)
+     - 0.000
+     - +0.049 (shift, fast, B); +0.108 (E)
+     - 0
+     - 0
+     - 937,174 (E)
+     - r21_twelve_lane_layouts.rst
