@@ -281,3 +281,63 @@ register behind them included, the soft reset of 16 cycles reaching each gated r
 holding a low enable at the first edge after reset, the enables' sources (all on ``core_clk`` and behind
 the synchronizers), scan shift through every gate with ``scan_en`` on its test enable, and capture with
 enables that depend only on scanned registers.
+
+
+Release 3.0
+-----------
+
+The plan of release 3.0, the 12-lane grade, was reviewed in the same way against the requirements, the
+plan and release 2.0's specification and RTL. No serious fault was found. Its findings are T1 to T4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - Placement runs about 1.25 points below routing, so release 2.0 placed at
+       about 56.2%, and 43,000 um2 more cells would take the 12-lane placement
+       to about 57.2%, above the CI floorplan check's band of 47% to 57%.
+     - moderate
+     - Placed and routed utilization are quoted apart, and if the placement
+       crosses 57% the band's upper end moves, with the reason that the
+       outline stays frozen at the 8-lane synthesis.
+     - the CI floorplan check on the placed design
+     - placed at 56.94%, inside the band, which stays (runs 20 and 22)
+   * - T2
+     - The setup argument skipped release 2.0's worst path, the accumulate
+       into the lane sums, whose coefficient byte (about 80 to 120 loads) and
+       group clear (176 to 264 sum bits) grow by half over a wider lane block.
+     - minor
+     - The coefficient byte and the step count behind the clear are
+       registered once per block of four lanes, and the lane paths' slack is
+       reported at placement, after routing and with 20% more capacitance.
+     - ``scripts/report_slack.py --lanes``, and the correlator's proof
+       against release 1.2's unit
+     - fixed (runs 20 and 22)
+   * - T3
+     - The hold floors were release 1.2's (+0.054 and +0.028 ns), which would
+       let hold fall by 21 and 29 ps from release 2.0's +0.075 ns in shift and
+       +0.057 ns in capture.
+     - minor
+     - The floors are release 2.0's figures.
+     - sign-off's hold check and the capture hold check
+     - fixed; the test modes' hold is repaired again after routing (runs 21
+       and 22)
+   * - T4
+     - Figure slips: the histograms update 1.50 times as often, chains hold
+       about 952 flops, and the new registers split 128, 88 and 40 behind the
+       lane, bank and hold gates, whose bank gate then opens in about 55% of
+       cycles instead of 35%.
+     - minor
+     - The figures are corrected, and the bank gate's duty enters the power
+       estimate and the skew balancing.
+     - sign-off's power check, ``scripts/power_groups.py`` and the clock check
+     - measured: chains of 956 to 957 flops, the bank gate open in 50.1% of
+       cycles (run 22)
+

@@ -944,9 +944,10 @@ Registers that load on every sample (the front-end stages, the ring writers' sta
 history) stay on the free clock, as do the queue sweep and lead counters and the peak finder's products
 and settings, which load in every cycle. The SRAM wrappers' read registers are not gated.
 
-The duty is the share of core cycles in which the gate is open in the workload run. The saving expected
-is the group's clock power in release 1.2 at the typical corner (about 4.5 uW a register plus 1.9 uW of
-the tree's leaves) times the share of cycles in which the gate is shut, and is an estimate.
+The duty is the share of core cycles in which the gate is open in the workload run at 12 lanes (run 22).
+The saving expected is release 2.0's estimate at 8 lanes: the group's clock power in release 1.2 at the
+typical corner (about 4.5 uW a register plus 1.9 uW of the tree's leaves) times the share of cycles in
+which the gate was shut.
 
 .. list-table::
    :header-rows: 1
@@ -961,22 +962,22 @@ the tree's leaves) times the share of cycles in which the gate is shut, and is a
      - channel_enable, cal_mode, dead_time, min_lag, match_ratio, threshold, round_trip_data,
        round_trip_write, soft_count, dp_rst, clear_pending (90)
      - ``write_strobe || dp_rst || soft_count != 0 || clear_pending != 0 || round_trip_write != 0``
-     - 0.03%
+     - 0.04%
      - 0.58
    * - ``u_register_file.u_interrupt_gate``
      - irq_status, irq_enable (10)
      - ``write_strobe || irq_events != 0 || dp_rst``
-     - 0.05%
+     - 0.06%
      - 0.06
    * - ``u_register_file.g_outcome[c].u_outcome_gate``, one per channel
      - the five outcome counters of channel c (160 each)
      - ``dp_rst || detected[c] || matched[c] || unmatched[c] || dropped_full[c] || dropped_late[c]``
-     - 0.03%
+     - 0.04%
      - 1.02 each
    * - ``u_register_file.u_tally_gate``
      - searches, records, done_stamp (96)
      - ``dp_rst || search_done || record_accepted``
-     - 0.04%
+     - 0.05%
      - 0.61
    * - ``u_spi_bridge.u_request_gate``
      - bus_write, bus_addr, bus_wdata (32)
@@ -994,41 +995,41 @@ the tree's leaves) times the share of cycles in which the gate is shut, and is a
      - 0.02%
      - 1.66
    * - ``u_correlator.u_hold_gate``
-     - hold (310)
+     - hold (350)
      - ``insert || (run && step == 15) || (feed_active && !feed_started) || dp_rst``
-     - 15.1%
+     - 18.8%
      - 1.2
    * - ``u_pulse_queue.u_slot_gate``
      - channel, t0, ahead (544)
      - ``dp_rst || enq_pick``
-     - 0.04%
+     - 0.05%
      - 3.68
    * - ``u_pulse_queue.u_status_gate``
      - valid, eligible, stamp (48)
      - ``dp_rst || enq_pick || absorb_pending || sweep_valid || deq_state != DEQ_IDLE``
-     - 7.8%
+     - 11.5%
      - 0.30
    * - ``u_pulse_queue.u_descriptor_gate``
      - deq_template, deq_t0, deq_charge, deq_channel (171)
      - ``dp_rst || capture_2 != 0``
-     - 0.06%
+     - 0.12%
      - 1.11
    * - ``u_pulse_queue.u_dequeue_gate``
      - deq_state, selected, deq_start, read_phase, capture_1, capture_2, running, running_channel,
        running_t0 (67)
      - ``dp_rst || (deq_request && |candidates) || deq_commit || search_done || deq_state != DEQ_IDLE
        || read_phase != 0 || capture_1 != 0 || capture_2 != 0``
-     - 0.63%
+     - 1.35%
      - 0.41
    * - ``u_pulse_queue.u_enqueue_gate``
      - enq_phase, enq_channel, enq_slot (9)
      - ``dp_rst || enq_pick || enq_phase != 0``
-     - 0.16%
+     - 0.21%
      - 0.06
    * - ``u_pulse_queue.u_absorb_gate``
      - absorb_hits, absorb_held_channel, owed (23)
      - ``dp_rst || absorb_valid || absorb_pending || owed != 0``
-     - 0.07%
+     - 0.09%
      - 0.15
    * - ``u_position_unit.u_average_gate``
      - t_avg, reciprocal, dirty, div_busy, div_channel (111)
@@ -1038,33 +1039,35 @@ the tree's leaves) times the share of cycles in which the gate is shut, and is a
    * - ``u_position_unit.u_match_gate``
      - state, mul_count, cal_event, error, product_high, product_low, bin (71)
      - ``dp_rst || result_valid || state != POS_IDLE || sent || |cal_event || bin != 0``
-     - 0.35%
+     - 0.47%
      - 0.45
    * - ``u_peak_finder.u_bank_gate``
-     - bank (154)
+     - bank (242)
      - ``dp_rst || group_valid || bank_moves``, where ``bank_moves`` is high while an entry differs
        from the next
-     - 34.7%
+     - 50.1%
      - 0.64
    * - ``u_peak_finder.u_scan_gate``
      - scan_active, scan_first, scan_last, scan_left, scan_lag, best, best_lag, best_valid (53)
      - ``dp_rst || group_valid || scan_active``
-     - 39.7%
+     - 54.6%
      - 0.20
    * - ``u_peak_finder.u_context_gate``
      - context_channel, context_t0, context_charge, reference (65)
      - ``dp_rst || (group_valid && group_first) || (scan_active && scan_first)``
-     - 0.15%
+     - 0.32%
      - 0.40
    * - ``u_peak_finder.u_result_gate``
      - absorb_channel, absorb_t_ref, result_channel, result_t0, result_charge, result_lag (72)
      - ``dp_rst || judge``
-     - 0.02%
+     - 0.03%
      - 0.44
 
-The 22 gates hold 2,748 registers. With the gates of release 1.2 (the correlator lanes and window, the
-template descriptors, the histogram pipelines, the divider and the report serializer), 4,746 of the
-7,359 registers are gated. A few enables are wider than the exact load condition to keep them short.
+The 22 gates hold 2,876 registers. With the gates of release 1.2 (the correlator lanes and window, the
+template descriptors, the histogram pipelines, the divider and the report serializer), 5,026 of the
+7,651 registers are gated (run 22). The correlator's lane gate holds the window, the sums, the
+coefficients and the blocks' coefficient copies (686 registers), and is open in 73.2% of cycles; the
+blocks' step copies stay on the free clock with the step count they follow. A few enables are wider than the exact load condition to keep them short.
 The tally and interrupt gates take ``record_accepted``, which passes the record FIFO's full compare and
 starts at the report clock's read pointer. The event report's gate takes ``rec_valid`` instead of the
 accepted record, and the correlator's hold gate takes ``run && step == 15`` and the start of a feed for the
@@ -1343,7 +1346,12 @@ the clock gates of section Clock gating and draws the metal fill on grids fixed
 to the die. Its core power at the peak workload is 40.855 mW at the typical
 corner, 28% below release 1.2's 56.785 mW (PENNYROYAL-PDL power and
 electromigration report). Release 3.0 sets ``LANES`` to 12 and keeps release
-2.0's register map, die and outline.
+2.0's register map, die, outline, pad ring, macro placement and power grid. It
+completes 41,721 searches per second at the peak workload against 28,076, and
+its core power there is 43.460 mW, so a search takes 1.042 uJ against release
+2.0's 1.455 uJ (run 22). The correlator registers its coefficient byte and a
+copy of its step count once per block of four lanes, and the test modes' hold
+is repaired again on extracted wires after routing.
 
 Release 1.2's GDS stage removed the squares of the second metal fill that stood
 closer than 0.42 um to another, because the fill of that time aligned the
