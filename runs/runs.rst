@@ -202,3 +202,12 @@ Runs
      - 0
      - 937,174 (E)
      - r21_twelve_lane_layouts.rst
+   * - 22
+     - release 3.0: make signoff with --record, make handoff and the release run from a clean checkout (commit 7798589), the kit's extra DRC rules, and its rebuild
+     - +0.748 (sign-off)
+     - 0.000
+     - +0.108 (func and shift, fast)
+     - 0
+     - 0 in sign-off; extra rules: Pad.dR 70 (recommended rule, listed)
+     - 937,174
+     - r22_release_3_0.rst

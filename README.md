@@ -1,14 +1,20 @@
 # PENNYROYAL-PDL
 
-PENNYROYAL-PDL is a three-channel partial-discharge locator for online cable monitoring. It takes three 10-bit ADC streams at 100 MS/s, captures each detected pulse as a 16-sample template, correlates it against the following 2,048 samples of its own channel to find the reflection from the far end of the cable, and turns the delay into one of 512 position bins. Charge and count histograms are kept per channel, every matched pair is sent as a 64-bit event record on an 8-bit report port, and an SPI target gives access to the registers and histograms. The chip `pdl_chip` is one flat level in IHP SG13G2 at 115 MHz, with 13 SRAM macros in an L-shaped core inside a 70-pad ring. The correlator has 8 lanes (`LANES` in `rtl/pdl_pkg.sv`), the setting nearest the planned 32,000 cells.
+PENNYROYAL-PDL is a three-channel partial-discharge locator for online cable monitoring. It takes three 10-bit ADC streams at 100 MS/s, captures each detected pulse as a 16-sample template, correlates it against the following 2,048 samples of its own channel to find the reflection from the far end of the cable, and turns the delay into one of 512 position bins. Charge and count histograms are kept per channel, every matched pair is sent as a 64-bit event record on an 8-bit report port, and an SPI target gives access to the registers and histograms. The chip `pdl_chip` is one flat level in IHP SG13G2 at 115 MHz, with 13 SRAM macros in an L-shaped core inside a 70-pad ring. The correlator has 12 lanes (`LANES` in `rtl/pdl_pkg.sv`), the planned size of the requirements; releases up to 2.0 have 8, the setting nearest the planned 32,000 cells at the first synthesis.
 
-![Layout of pdl_chip, release 2.0](runs/layout.png)
+![Layout of pdl_chip, release 3.0](runs/layout.png)
 
 ![Spare-cell islands](runs/spares.png)
 
 The second picture shows the 62 spare-cell islands (red) over the standard-cell rows (blue) and the macros (grey).
 
-**Release 2.0.** Release 2.0 is built from commit be9b608 and its figures come from run 19 (`runs/r19_release_2_0.rst`). It is a new base release with release 1.2's function and register map (ID 0x50444C32), whose RTL, bench and model are now the sources. From a clean checkout, `make signoff` gave SIGNOFF PASS with all eleven of the project's own checks passing, `make handoff` wrote the hand-off views, and the release run (`signoff run signoff/pdl_chip.toml --release`) gave SIGNOFF PASS (30 checks, the record 21 of 21). Release 2.0 gates the clocks of the register groups that hold their value in most cycles at the peak workload: 22 new clock gates hold 2,748 registers, so that 4,746 of the 7,359 registers are gated (32% before). Core power at the workload (the total less the pads) is 40.855 mW at the typical corner against release 1.2's 56.785 mW, 28.1% less, with the target of 15% a goal of the sign-off configuration. Each gated unit is proved equal, cycle for cycle at its ports, to release 1.2's unit (`make prove`). Setup, the worst hold of any mode, hold in scan capture and setup at 1.2 times the capacitance are at least those of release 1.2, as the table below shows; clock insertion and skew grew with the new gates and stay within 3.5 and 0.6 ns. The GDS stage now draws the second metal fill on grids fixed to the die and checks the kit's filler space after the stream, and the kit's extra DRC rules found no filler space marker and only the listed pad-ring deviation (Pad.dR, 70 markers) on the release GDS.
+![The correlator's region, release 3.0](runs/correlator.png)
+
+The third picture shows the correlator's region west of the notch, with the correlator's named registers marked in green; `runs/correlator_congestion.png` gives the global-route congestion of the same region (run 20).
+
+**Release 3.0.** Release 3.0 is built from commit 7798589 and its figures come from run 22 (`runs/r22_release_3_0.rst`). It sets `LANES` to 12 in the same die, core outline, pad ring, pinout, macro placement, power grid and register map as release 2.0 (ID 0x50444C32; software tells the grades apart by CONFIG). From a clean checkout, `make signoff` gave SIGNOFF PASS with all eleven of the project's own checks passing, `make handoff` wrote the hand-off views, and the release run gave SIGNOFF PASS. At the peak workload the chip completes 41,721 searches per second (2,756.4 cycles each, against 28,076 at 8 lanes) and 36,034 matched pairs per second, with a core power of 43.460 mW at the typical corner, so a search takes 1.042 uJ against release 2.0's 1.455 uJ; these three are goals of the sign-off configuration. The correlator registers its template coefficient byte and a copy of its step count once per block of four lanes, so that each copy drives four multipliers and 88 sum bits, and it is proved equal to release 1.2's correlator built at 12 lanes. Setup, hold in every mode, hold in scan capture and setup at 1.2 times the capacitance keep release 2.0's floors, as the table below shows; to hold them, the test modes' hold is repaired again on extracted wires after routing.
+
+**Release 2.0.** Release 2.0 (commit be9b608, run 19) added 22 clock gates to release 1.2's function at 8 lanes and cut core power at the workload from 56.785 to 40.855 mW; it rebuilds from its commit with `bash scripts/rebuild_release.sh be9b608 FOLDER`.
 
 The outline was derived from the RTL at its first freeze and stays fixed: 634,020 um2 of standard cells at synthesis and 1,668,499 um2 of macros fill 52% of an L of 2,233.98 um square less its 744.7 um notch, in a die of 2,906.40 um (8,447,161 um2).
 
@@ -20,47 +26,55 @@ The outline was derived from the RTL at its first freeze and stays fixed: 634,02
 | 1.1 | 951b2f9 | 13 | Spare-cell islands in the base layers; Activ and GatPoly fill from the placed cells alone; GDS written without dates; a 0.35 ns clock transition limit with the tree's leaves aimed at 92.5 ps; the clock trunk kept to Metal5; SRAM read paths timed as built at +20% capacitance |
 | 1.2 | d85fe56 | 15, 16 | Metal-only ECO on release 1.1: IRQ_STATUS and IRQ_ENABLE bit 4 for accepted records, ID 0x50444C32; 16 spare cells used, masks Metal2 to Metal5 and Via1 to Via4; the second metal fill held to the kit's filler space |
 | 2.0 | be9b608 | 17 to 19 | New base release with release 1.2's function: clock gates on the register groups that hold at the peak workload, each gated unit proved equal to release 1.2's; core power 40.855 mW against 56.785 mW; the second metal fill drawn on die-fixed grids |
+| 3.0 | 7798589 | 20 to 22 | The 12-lane grade in the same die, pinout and register map: 41,721 searches per second against 28,076, 1.042 uJ a search against 1.455 uJ; coefficient and step count registered per block of four lanes; test-mode hold repaired again after routing |
 
-Every release rebuilds from its commit in a folder of its own with `bash scripts/rebuild_release.sh COMMIT FOLDER`, which runs that commit's `make handoff` (integration notes, section Rebuilding a release). At release 1.2's commit that also runs the ECO on release 1.1's rebuilt database. Release 1.0 rebuilt this way gave the same database and views as run 10, and a GDS equal to it apart from its dates (run 11). Releases 1.1, 1.2 and 2.0 rebuilt this way gave views and a GDS with the same SHA-256 sums as runs 13, 15 and 19.
+Every release rebuilds from its commit in a folder of its own with `bash scripts/rebuild_release.sh COMMIT FOLDER`, which runs that commit's `make handoff` (integration notes, section Rebuilding a release). At release 1.2's commit that also runs the ECO on release 1.1's rebuilt database. Release 1.0 rebuilt this way gave the same database and views as run 10, and a GDS equal to it apart from its dates (run 11). Releases 1.1, 1.2, 2.0 and 3.0 rebuilt this way gave views and a GDS with the same SHA-256 sums as runs 13, 15, 19 and 22.
 
 ## Targets
 
-### Release 2.0
+### Release 3.0
 
-Every figure comes from commit be9b608 (run 19) unless the run column names another. Release 1.2's column is run 15.
+Every figure comes from commit 7798589 (run 22) unless the run column names another. Release 2.0's column is run 19.
 
-| Target | Limit | Release 1.2 | Release 2.0 | Run |
+| Target | Limit | Release 2.0 | Release 3.0 | Run |
 |---|---|---|---|---|
-| Core power at the workload, typical corner (total less pads, sign-off goal `core_power_mw`) | 15% below release 1.2's 56.785 mW: 48.267 mW or less | 56.785 mW | 40.855 mW (-28.1%) | 19 |
-| Setup, every mode and corner, routed and extracted | slack 0 or more | +0.731 ns | +0.797 ns (func, slow corner) | 19 |
-| Hold, every mode and corner | slack 0 or more, and no worse than release 1.2 | +0.054 ns (shift, fast) | +0.075 ns (shift, fast); func +0.080 ns | 19 |
-| Hold in scan capture, every corner (own check) | slack 0 or more, and no worse than release 1.2 | +0.028 ns | +0.057 ns (fast corner) | 19 |
-| Setup at the slow corner with all capacitance +20%: SRAM read paths (own check) and every path (own timing) | slack above 0 | +0.613 ns and +0.217 ns | +0.694 ns and +0.323 ns | 19 |
-| Every gate's enable at the gate's clock pin, slow corner (own timing) | slack above 0 | | +2.172 ns worst new gate, +1.658 ns of all | 19 |
-| Die area, the outline frozen at RTL freeze | 8,447,000 to 8,447,200 um2 | 8,447,161 um2 | 8,447,161 um2 | 19 |
-| Utilization over the L (own check) | 47% to 62% | 57.08% | 57.48% | 19 |
-| Spare cells (own check) | 1% to 3% of the logic cell area, within about 150 um of every row position | 2.22%, 145.9 um | 62 islands, 19,011 um2, 2.20%, 145.9 um | 19 |
-| Core clock insertion from the pad, slow corner (own check) | 3.5 ns or less | 2.602 ns | 2.951 ns | 19 |
-| Core clock skew, slow corner (own check) | 0.6 ns or less | 0.469 ns | 0.543 ns | 19 |
-| Clock transition on every clock network pin (own check and sign-off) | 0.35 ns; tree leaves aimed at 92.5 ps | 0.274 ns at the clock pads | 0.274 ns slow, 0.176 ns typical, 0.118 ns fast (at the clock pads) | 19 |
-| Clock trunk on double width and spacing (own check) | every trunk net | 3 nets pass | 3 nets pass | 19 |
-| Static IR drop per rail at 1.25 times the workload | 2% | VDD 0.61%, VSS 0.37% | VDD 0.56%, VSS 0.32% | 19 |
-| Supply current density at 1.25 times the workload current (own check) | under 60% of the LEF DC limit | 38.6% (Metal1) | 30.9% worst (Metal1) | 19 |
-| TopMetal2 spacing beside wide lines (own check) | 5 um over 50 um runs | clean | clean | 19 |
-| Scan shift through every chain and four-state reset (own checks) | pass | pass | 8 chains of 919 to 920 flops; no unknown control output | 19 |
-| Gated units equal to release 1.2's (`make prove`) | proved, and each planted fault rejected | | 7 of 7 proved; every planted fault rejected (4 at be9b608, 5 with mutant 100's after it) | 19 |
-| Search time | 32,768 / 8 + 110 = 4,206 cycles | 4,096 cycles | 4,096 cycles, 28,076 searches per second | 19 |
-| Cells | 64,000 or less (32,000 planned) | 37,824 at synthesis | 38,047 at synthesis, 35,958 logic cells | 19 |
-| Mutants caught (all modules / control logic) | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 | 26 of 30 / 14 of 20 | 19 |
-| Coverage, lines and branches | 90% | 99.33% / 97.39% | 99.36% / 96.33% | 19 |
-| DRC and LVS of the final GDS with seal ring and fill | clean | clean | clean (876 markers where bond pads meet I/O cells are not counted by sign-off) | 19 |
-| The kit's extra DRC rules (sign-off's drc with `extra_rules` on) | markers fixed or listed | Pad.dR 70 | Pad.dR 70 (listed deviation); no filler space marker | 19 |
+| Lanes read from CONFIG by the bench (sign-off goal `lanes_built`) | exactly 12 | 8 | 12 | 22 |
+| Searches per second at the workload (sign-off goal `search_rate`, 115,000,000 / search cycles) | 40,000 or more | 28,076 | 41,721 (2,756.4 cycles) | 22 |
+| Matched pairs per second at the workload (reported) | | 24,249 | 36,034 | 22 |
+| Energy per search at the workload, typical corner (sign-off goal `energy_per_search_uj`, core power times search cycles over 115 MHz) | 1.455 uJ or less | 1.455 uJ | 1.042 uJ | 22 |
+| Core power at the workload, typical corner (total less pads) | reported | 40.855 mW | 43.460 mW | 22 |
+| Search time | 32,768 / 12 + 110 = 2,840.67 cycles | 4,096 cycles (8 lanes) | 2,756.4 cycles | 22 |
+| Setup, every mode and corner, routed and extracted | slack 0 or more | +0.797 ns | +0.748 ns (func, slow corner) | 22 |
+| Hold at the fast corner, every mode | +0.075 ns or more | +0.075 ns (shift); func +0.080 ns | +0.108 ns (shift); func +0.108 ns | 22 |
+| Hold in scan capture, every corner (own check) | +0.057 ns or more | +0.057 ns | +0.084 ns (fast corner) | 22 |
+| Setup at the slow corner with all capacitance +20%: SRAM read paths (own check) and every path (own timing) | slack above 0 | +0.694 ns and +0.323 ns | +0.673 ns and +0.512 ns | 22 |
+| Worst lane path, slow corner: at placement, routed, routed with +20% capacitance (own timing) | slack above 0 | | +0.813, +1.192 ns and +1.000 ns | 20, 22 |
+| Hold at the fast corner with all capacitance +20%, shift (own timing, reported) | | +0.010 ns | +0.127 ns | 22 |
+| Every gate's enable at the gate's clock pin, slow corner (own timing) | slack above 0 | +1.658 ns of all | +2.142 ns of all | 22 |
+| Die area, the outline frozen at RTL freeze | 8,447,000 to 8,447,200 um2 | 8,447,161 um2 | 8,447,161 um2 | 22 |
+| Utilization over the L, placed (CI floorplan check) and routed (own check) | placed 47% to 57%, routed 47% to 62% | 55.97% and 57.48% | 56.94% and 58.74% | 20, 22 |
+| Spare cells (own check) | 1% to 3% of the logic cell area, within about 150 um of every row position | 2.20%, 145.9 um | 62 islands, 19,011 um2, 2.07%, 145.9 um | 22 |
+| Core clock insertion from the pad, slow corner (own check) | 3.5 ns or less | 2.951 ns | 2.731 ns | 22 |
+| Core clock skew, slow corner (own check) | 0.6 ns or less, aimed at 0.5 ns | 0.543 ns | 0.486 ns | 22 |
+| Clock transition on every clock network pin (own check and sign-off) | 0.35 ns; tree leaves aimed at 92.5 ps | 0.274 ns at the clock pads | 0.274 ns slow, 0.176 ns typical, 0.113 ns fast (at the clock pads) | 22 |
+| Clock trunk on double width and spacing (own check) | every trunk net | 3 nets pass | 3 nets pass | 22 |
+| Static IR drop per rail at 1.25 times the workload | 2% | VDD 0.56%, VSS 0.32% | VDD 0.45%, VSS 0.28% | 22 |
+| Supply current density at 1.25 times the workload current (own check) | under 60% of the LEF DC limit | 30.9% worst (Metal1) | 29.2% worst (Metal1) | 22 |
+| TopMetal2 spacing beside wide lines (own check) | 5 um over 50 um runs | clean | clean | 22 |
+| Scan shift through every chain and four-state reset (own checks) | pass | 8 chains of 919 to 920 flops | 8 chains of 956 to 957 flops; no unknown control output | 22 |
+| Gated units equal to release 1.2's at the same lanes (`make prove`) | proved, and each planted fault rejected | 7 of 7 at 8 lanes | 7 of 7 at 12 lanes; the 5 planted faults rejected | 20 |
+| Cells | 64,000 or less (32,000 planned) | 38,047 at synthesis | 40,992 at synthesis, 38,958 logic cells | 20, 22 |
+| Registers | | 7,359, 4,746 gated | 7,651, 5,026 gated | 20, 22 |
+| Mutants caught (all modules / control logic) | 85% / 70% | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 (two proved equivalent) | 22 |
+| Coverage, lines and branches | 90% | 99.36% / 96.33% | 99.52% / 96.56% | 22 |
+| DRC and LVS of the final GDS with seal ring and fill | clean | clean | clean (876 markers where bond pads meet I/O cells are not counted by sign-off) | 22 |
+| The kit's extra DRC rules (sign-off's drc with `extra_rules` on) | markers fixed or listed | Pad.dR 70 | Pad.dR 70 (listed deviation); no filler space marker | 22 |
 
 The limits are the specification's and stand in `signoff/pdl_chip.limits.toml`. Each figure names the record in `runs/` that made it, and `runs/runs.rst` lists every run. The power and electromigration report is `doc/power_em.rst`.
 
-The Activ, GatPoly and metal fill is added to the GDS only, so timing, power, drop and current density are extracted without its coupling and load. Its effect on timing is an estimate, not an extraction. With every extracted capacitance raised by 10% and by 20%, setup at the slow corner falls from +0.720 to +0.521 and +0.323 ns, and hold at the fast corner goes from +0.057 to +0.034 and +0.010 ns in shift, on the scan-in path from `adc_a[2]` (the project's own timing of run 19's sign-off parasitics, with the kit's Liberty, which reads up to 0.08 ns below sign-off on setup). The SRAM read paths are judged on the same basis at +20%.
+The Activ, GatPoly and metal fill is added to the GDS only, so timing, power, drop and current density are extracted without its coupling and load. Its effect on timing is an estimate, not an extraction. With every extracted capacitance raised by 20%, setup at the slow corner falls from +0.737 to +0.512 ns, the worst lane path from +1.192 to +1.000 ns, and hold at the fast corner goes from +0.084 to +0.127 ns in shift and func, where the thinnest path moves from a ring writer's staging register into its macro to a scan hop into a template register (the project's own timing of run 22's sign-off parasitics, with the kit's Liberty, which reads up to 0.03 ns below sign-off here). The SRAM read paths are judged on the same basis at +20%.
 
-**Deviations and open items.** Each bond pad's opening stands 11.735 or 12.135 um from the seal ring, which meets the kit's required 7.5 um (rule Pad.d) but not the 25 um it recommends for wedge-wedge wire bonding (rule Pad.dR). Meeting 25 um would take 13.3 um more at the worst pad, and with the die and core outline frozen no more than 9 um is free between the I/O row and the core ring. The pad ring therefore stays, and the assembly house must accept the bond process for it (integration notes, section Pad ring). Sign-off's configuration keeps the kit's extra rules off for that reason, and they run in a drc run of their own. Release 1.1's GDS keeps the 1,331 filler space markers with which it was signed off, and is not for tape-out. Ten mutants stay uncaught in release 2.0's draw; each stands in `signoff/pending` and `tb/README.rst` argues for each why no test at the pins catches it. Four of them are faults of the gated units (5, 99 and 100) or a counter bit no run reaches (90), and the unit proofs reject 5, 99 and 100. Mutant 109 (`dp_rst` ignored where the front end passes a sample on) is argued, not proved. The mutant draw meets the control bar exactly (14 of 20), and sign-off set mutant 100 aside in one draw and let it survive in the next. Hold at +20% capacitance in shift (+0.010 ns) is thinner than release 1.1's estimate (+0.028 ns).
+**Deviations and open items.** Each bond pad's opening stands 11.735 or 12.135 um from the seal ring, which meets the kit's required 7.5 um (rule Pad.d) but not the 25 um it recommends for wedge-wedge wire bonding (rule Pad.dR). Meeting 25 um would take 13.3 um more at the worst pad, and with the die and core outline frozen no more than 9 um is free between the I/O row and the core ring. The pad ring therefore stays, and the assembly house must accept the bond process for it (integration notes, section Pad ring). Sign-off's configuration keeps the kit's extra rules off for that reason, and they run in a drc run of their own. Release 1.1's GDS keeps the 1,331 filler space markers with which it was signed off, and is not for tape-out. Seven mutants stay uncaught in release 3.0's draw (7, 8, 19, 97, 99, 103 and 109); each stands in `signoff/pending` and `tb/README.rst` argues for each why no test at the pins catches it. The register file's proof rejects mutant 99, and mutant 109 (`dp_rst` ignored where the front end passes a sample on) is argued, not proved. The correlator is proved equal to release 1.2's by ABC's `dprove` on the miter, but no planted fault of the correlator is shown rejected: a fault in the step copies shows about 46 cycles after reset, further than a bounded search of the twelve multipliers reaches in CI time, and dprove left it undecided (run 20). The test modes' hold repair after routing adds 1,635 buffers, 1.3% of the cell area, of which it pads many near-critical endpoints beyond the 26 under its margin (run 21). Glitch power is not counted, since sign-off's activity comes from a simulation without cell delays.
 
 ## Test
 
@@ -84,7 +98,7 @@ bash scripts/ci.sh
 | gate_proofs | `make prove`: each gated unit against release 1.2's, and the planted faults that the proof must reject |
 | proof_cases | the proof script on small gated and faulty units |
 
-`make signoff` rebuilds the chip from a clean checkout to the GDS with seal ring and fill, and runs the whole sign-off and the project's own checks (`scripts/own_checks.sh`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make base_fill_test` runs the base-layer fill test on the routed chip. `make prove` proves each clock-gated unit equal to release 1.2's (`scripts/prove_gates.py` with Yosys) and requires the proof to reject each change under `tests/cases/prove_gates/rejected/`. The kit's extra DRC rules, which the committed configuration leaves out, run through sign-off's drc check on a configuration written by `python3 scripts/extra_rules_config.py signoff/pdl_chip.toml build/extra_drc/pdl_chip.toml`, then `signoff run build/extra_drc/pdl_chip.toml --only drc --out build/extra_drc/run`. `make handoff` writes the hand-off views into `build/pdl_chip/views/`, listed in the integration notes.
+`make signoff` rebuilds the chip from a clean checkout to the GDS with seal ring and fill, and runs the whole sign-off and the project's own checks (`scripts/own_checks.sh`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make base_fill_test` runs the base-layer fill test on the routed chip. `make prove` proves each clock-gated unit equal to release 1.2's unit built with the same package (`scripts/prove_gates.py` with Yosys, and ABC's `dprove` on the miter for the correlator, whose per-block copies have no counterpart in release 1.2) and requires the proof to reject each change under `tests/cases/prove_gates/rejected/`. `python3 scripts/report_slack.py --def DEF --lanes 5` lists the thinnest paths into the correlator's lane sums (`--placement` on a placed DEF, `--cap-scale 1.2` for the capacitance estimate), and `python3 scripts/congestion_map.py --def build/pdl_chip/5_test_hold.def` gives the global-route congestion over the correlator's region before detailed routing. The kit's extra DRC rules, which the committed configuration leaves out, run through sign-off's drc check on a configuration written by `python3 scripts/extra_rules_config.py signoff/pdl_chip.toml build/extra_drc/pdl_chip.toml`, then `signoff run build/extra_drc/pdl_chip.toml --only drc --out build/extra_drc/run`. `make handoff` writes the hand-off views into `build/pdl_chip/views/`, listed in the integration notes.
 
 It needs the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), besides OpenROAD, KLayout, Verilator and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
