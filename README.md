@@ -40,7 +40,7 @@ Every figure comes from commit 7798589 (run 22) unless the run column names anot
 |---|---|---|---|---|
 | Lanes read from CONFIG by the bench (sign-off goal `lanes_built`) | exactly 12 | 8 | 12 | 22 |
 | Searches per second at the workload (sign-off goal `search_rate`, 115,000,000 / search cycles) | 40,000 or more | 28,076 | 41,721 (2,756.4 cycles) | 22 |
-| Matched pairs per second at the workload (reported) | | 24,249 | 36,034 | 22 |
+| Matched pairs per second at the workload, and the share of searches that find no reflection (reported) | | 24,249, 13.6% | 36,034, 13.6% | 22 |
 | Energy per search at the workload, typical corner (sign-off goal `energy_per_search_uj`, core power times search cycles over 115 MHz) | 1.455 uJ or less | 1.455 uJ | 1.042 uJ | 22 |
 | Core power at the workload, typical corner (total less pads) | reported | 40.855 mW | 43.460 mW | 22 |
 | Search time | 32,768 / 12 + 110 = 2,840.67 cycles | 4,096 cycles (8 lanes) | 2,756.4 cycles | 22 |
