@@ -17,8 +17,8 @@ Sign-off's bench (``--only lock,design,bench``) passed 17 of 17 items on the RTL
     PASS  bench        17 of 17 items passed, 238 s
     figures: bench_search_cycles=2756.4 bench_lanes=12 bench_pairs_per_second=36034
 
-That is 41,721 searches per second against 28,076 at 8 lanes, and an overhead of 25.7 cycles above
-32,768 / 12. Mutants gave 27 of 30 and 15 of 20, coverage 99.52% of lines and 96.56% of branches.
+That is 41,721 searches per second against 28,076 at 8 lanes (run 19), and an overhead of 25.7
+cycles above 32,768 / 12. Matched pairs rose from 24,249 to 36,034 per second. Mutants gave 27 of 30 and 15 of 20, coverage 99.52% of lines and 96.56% of branches.
 Mutant 90 (bit 9 of SEARCHES) survived, and the ``histogram`` case now carries SEARCHES past 512 (513
 searches in its second segment), which catches it. With that case the generator at 8 lanes no longer
 writes release 2.0's ``histogram.hex``; the other eleven files are still equal.

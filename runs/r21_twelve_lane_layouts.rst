@@ -91,9 +91,21 @@ Results
      - 922,622 um2
      - 925,105 um2
      - 934,752 um2
+   * - utilization over the L, routed (own check)
+     - 57.48%
+     - 58.41%
+     - 58.47%
+     - 58.68%
+   * - searches per second at the workload (bench, the same RTL function in every layout)
+     - 28,076
+     - 41,721
+     - 41,721
+     - 41,721
 
 Energy per search is core power times the workload's 2,756.4 search cycles over 115 MHz (4,096 cycles
-for release 2.0).
+for release 2.0). Layout E, the release, is in run 22's table: core power 43.460 mW, setup +0.748 ns,
+hold +0.108 ns in func and shift, capture hold +0.084 ns, insertion 2.731 ns and skew 0.486 ns on
+sign-off's parasitics, and 58.74% routed over the L.
 
 Hold in shift
 -------------
