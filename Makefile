@@ -29,6 +29,9 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL_SOURCES := rtl/pdl_pkg.sv $(filter-out rtl/pdl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/$(DESIGN).func.sdc
 
+# the functional constraints take a faster grade's core period from here; empty is the nominal one
+CORE_PERIOD_NS ?=
+
 # scan flops come in by swap after synthesis, and the pads only as instantiated
 DONT_USE_CELLS := sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
   sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
@@ -37,7 +40,7 @@ DONT_USE_CELLS := sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_
 # make 52% of an L of width 2,233.98 um, in a die of 2,906.40 um; an empty width derives it afresh
 CORE_WIDTH ?= 2233.98
 
-export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS SDC_FILE DONT_USE_CELLS CORE_WIDTH
+export CORE_PERIOD_NS DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS SDC_FILE DONT_USE_CELLS CORE_WIDTH
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 export RTL_SOURCES
@@ -68,14 +71,14 @@ define run_stage
 	  { tail -n 20 $(LOGS)/$(notdir $(basename $@)).log; rm -f $(2); exit 1; }
 endef
 
-$(RESULTS)/1_synth.sha256: stamp_settings = $(SLOW_LIBS) $(TECH_LEF) $(DONT_USE_CELLS)
+$(RESULTS)/1_synth.sha256: stamp_settings = $(SLOW_LIBS) $(TECH_LEF) $(DONT_USE_CELLS)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 $(RESULTS)/1_synth.sha256: $(RTL_SOURCES) $(SDC_FILE) $(SYNTH_SCRIPT) FORCE
 	$(content_stamp)
 
 $(RESULTS)/1_synth.v: $(RESULTS)/1_synth.sha256
 	$(call run_stage,$(run_synth),$@)
 
-$(RESULTS)/2_floorplan.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(CORE_WIDTH)
+$(RESULTS)/2_floorplan.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(CORE_WIDTH)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 $(RESULTS)/2_floorplan.sha256: $(RESULTS)/1_synth.v $(SDC_FILE) flow/settings.tcl flow/floorplan.tcl \
     flow/macros.tcl flow/pads.tcl flow/scan_swap.tcl FORCE
 	$(content_stamp)
@@ -100,7 +103,7 @@ $(RESULTS)/3_spares.sha256: $(RESULTS)/3_pdn.odb $(RESULTS)/3_pdn.def flow/setti
 $(RESULTS)/3_spares.odb $(RESULTS)/3_spares.def &: $(RESULTS)/3_spares.sha256
 	$(call run_stage,$(run_layout) flow/spares.tcl,$(RESULTS)/3_spares.odb $(RESULTS)/3_spares.def)
 
-$(RESULTS)/4_place.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS)
+$(RESULTS)/4_place.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 $(RESULTS)/4_place.sha256: $(RESULTS)/3_spares.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl \
     flow/scan_stitch.tcl flow/scan_enable_tree.tcl FORCE
 	$(content_stamp)

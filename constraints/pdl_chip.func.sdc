@@ -1,5 +1,12 @@
 set core_period 8.695
-set crossing_bound 8.695
+
+# a faster grade is timed and built with CORE_PERIOD_NS; sign-off reads the nominal period
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
+
+# crossings and asynchronous pins settle within one core period
+set crossing_bound $core_period
 
 # core_clk
 create_clock -name core_clk -period $core_period [get_ports core_clk]

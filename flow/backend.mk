@@ -16,7 +16,7 @@ export FAST_LIBS TYP_LIBS CTS_HOOK ROUTE_HOOK ROUTE_LAYERS_HOOK ROUTE_TEST_HOOK 
 .PHONY: cts test_hold route route_test finish gds views eco handoff
 cts: $(RESULTS)/5_cts.odb
 
-$(RESULTS)/5_cts.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+$(RESULTS)/5_cts.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 $(RESULTS)/5_cts.sha256: $(RESULTS)/4_place.odb $(SDC_FILE) flow/settings.tcl flow/cts.tcl $(CTS_HOOK) FORCE
 	$(content_stamp)
 
@@ -25,7 +25,7 @@ $(RESULTS)/5_cts.odb $(RESULTS)/5_cts.def &: $(RESULTS)/5_cts.sha256
 
 test_hold: $(RESULTS)/5_test_hold.odb
 
-$(RESULTS)/5_test_hold.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+$(RESULTS)/5_test_hold.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 $(RESULTS)/5_test_hold.sha256: $(RESULTS)/5_cts.odb constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).capture.sdc \
     flow/settings.tcl flow/test_hold.tcl FORCE
 	$(content_stamp)
@@ -35,7 +35,7 @@ $(RESULTS)/5_test_hold.odb $(RESULTS)/5_test_hold.def &: $(RESULTS)/5_test_hold.
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(THREADS)
+$(RESULTS)/5_route.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(THREADS)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 $(RESULTS)/5_route.sha256: $(RESULTS)/5_test_hold.odb $(SDC_FILE) flow/settings.tcl flow/route.tcl $(ROUTE_HOOK) $(ROUTE_LAYERS_HOOK) FORCE
 	$(content_stamp)
 
@@ -44,7 +44,7 @@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.def &: $(RESULTS)/5_route.sha256
 
 route_test: $(RESULTS)/5_route_test.odb
 
-$(RESULTS)/5_route_test.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(THREADS)
+$(RESULTS)/5_route_test.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(THREADS)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 $(RESULTS)/5_route_test.sha256: $(RESULTS)/5_route.odb constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).capture.sdc \
     flow/settings.tcl flow/route_test.tcl $(ROUTE_TEST_HOOK) $(ROUTE_LAYERS_HOOK) FORCE
 	$(content_stamp)
@@ -57,7 +57,7 @@ finish: $(RESULTS)/6_final.odb $(RESULTS)/6_final.png
 FINAL_VIEWS := $(RESULTS)/5_fill.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
   $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(RESULTS)/6_final.$(corner).spef)
 
-$(RESULTS)/6_final.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+$(RESULTS)/6_final.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 $(RESULTS)/6_final.sha256: $(RESULTS)/5_route_test.odb $(SDC_FILE) flow/settings.tcl flow/finish.tcl $(FINISH_HOOK) FORCE
 	$(content_stamp)
 
@@ -118,7 +118,7 @@ export ECO_PARASITICS
 
 eco: $(RESULTS)/7_eco.def
 
-$(RESULTS)/7_eco.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(ECO_PARASITICS)
+$(RESULTS)/7_eco.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(ECO_PARASITICS)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 $(RESULTS)/7_eco.sha256: $(RESULTS)/5_fill.odb $(SDC_FILE) flow/settings.tcl flow/eco.tcl $(FINISH_HOOK) FORCE
 	$(content_stamp)
 
