@@ -525,8 +525,12 @@ def run_dprove(pair, work, timeout):
     (work / "dprove.log").write_text(text)
     if result.returncode == 0 and "Networks are equivalent" in text:
         return True, ""
-    if "NOT EQUIVALENT" in text:
-        return False, "outputs differ from the zero state (dprove)"
+
+    # the opening bounded search reports a difference in lower case, the later engines in capitals
+    if re.search(r"Networks are not equivalent", text, re.IGNORECASE):
+        frame = re.search(r"was asserted in frame (\d+)", text)
+        where = f" in frame {frame.group(1)}" if frame else ""
+        return False, f"outputs differ from the zero state{where} (dprove)"
     lines = [line for line in text.splitlines() if line.strip()]
     return None, "dprove did not decide: " + " | ".join(lines[-2:])
 
@@ -750,7 +754,8 @@ def main():
 
     lines = [f"unit            {args.unit}"]
     with tempfile.TemporaryDirectory(prefix="prove_gates_") as scratch:
-        work = Path(args.work) if args.work else Path(scratch)
+        # dprove runs inside the work folder, so a relative path must not reach it
+        work = Path(args.work).resolve() if args.work else Path(scratch)
         work.mkdir(parents=True, exist_ok=True)
         try:
             prove(args, work, lines)

@@ -19,7 +19,9 @@ done
 
 # the correlator's per-block copies of the coefficient byte and the step count have no counterpart in
 # release 1.2's unit, and the register correspondence stalls on the twelve multipliers behind them;
-# dprove finds the copies' correspondence by itself
+# dprove finds the copies' correspondence by itself. Its opening bounded search runs to 20 cycles
+# under a conflict limit, which is enough for a difference that shows soon after the first search
+# starts (11 cycles after reset at the earliest) but not for one that waits for a later group
 unit_options() {
   case $1 in
     correlator) echo "--method miter --unbounded dprove" ;;

@@ -1,3 +1,4 @@
+import os
 import shutil
 import subprocess
 import sys
@@ -31,7 +32,8 @@ SMALL = [
     ("recoded", ["--method", "equiv"], False, "equivalence points unproven"),
     ("recoded", ["--method", "miter", "--unbounded", "dprove"], True, "PROOF PASS tally"),
     ("late_difference", [], False, "outputs differ from the zero state"),
-    ("late_difference", ["--method", "miter", "--unbounded", "dprove"], False, "outputs differ from the zero state (dprove)"),
+    ("functional_change", ["--method", "miter", "--unbounded", "dprove"], False, "outputs differ from the zero state in frame 3 (dprove)"),
+    ("late_difference", ["--method", "miter", "--unbounded", "dprove"], False, "outputs differ from the zero state in frame 46 (dprove)"),
 ]
 
 
@@ -79,6 +81,13 @@ def test_syntax_error(tmp_path):
     code, report = prove("tally", broken)
     assert code == 1
     assert "yosys could not read the new design" in report
+
+
+def test_relative_work_folder(tmp_path):
+    work = Path(os.path.relpath(tmp_path / "work", ROOT))
+    code, report = prove("tally", CASES / "recoded", "--method", "miter", "--unbounded", "dprove", "--work", str(work))
+    assert code == 0, report
+    assert (tmp_path / "work" / "dprove.log").is_file()
 
 
 def test_missing_reference():
