@@ -86,18 +86,22 @@ def main():
 
     failed = False
     print("placement estimate" if args.placement else f"capacitance x{args.cap_scale:g}")
-    print(f"{'mode':<8} {'corner':<18} {'setup':>8} {'hold':>8}  thinnest hold ends")
+    print(f"{'mode':<8} {'corner':<18} {'setup':>8} {'tns':>9} {'ends':>5} {'hold':>8} {'tns':>9} {'ends':>5}  thinnest hold ends")
     for (mode, corner), (code, log) in zip(sessions, outcomes):
         text = log.read_text(errors="replace")
         rows = [line.split()[1:] for line in text.splitlines() if line.startswith("SLACK_PATH ")]
         setup = [float(row[1]) for row in rows if row[0] == "max"]
         hold = [(float(row[1]), row[2]) for row in rows if row[0] == "min"]
-        if code or "SLACK_DONE" not in text or not setup or not hold:
+        totals = {row[0]: (float(row[1]), int(row[2]))
+                  for row in (line.split()[1:] for line in text.splitlines() if line.startswith("SLACK_TOTAL "))}
+        if code or "SLACK_DONE" not in text or not setup or not hold or set(totals) != {"max", "min"}:
             print(f"{mode['name']:<8} {corner:<18} the timing session failed (exit {code}); see {log}")
             failed = True
             continue
         ends = ", ".join(f"{name} {slack:+.3f}" for slack, name in sorted(hold)[:3])
-        print(f"{mode['name']:<8} {corner:<18} {min(setup):>+8.3f} {min(hold)[0]:>+8.3f}  {ends}")
+        (setup_tns, setup_ends), (hold_tns, hold_ends) = totals["max"], totals["min"]
+        print(f"{mode['name']:<8} {corner:<18} {min(setup):>+8.3f} {setup_tns:>9.3f} {setup_ends:>5} "
+              f"{min(hold)[0]:>+8.3f} {hold_tns:>9.3f} {hold_ends:>5}  {ends}")
         if args.gates:
             gates = sorted((float(line.split()[1]), line.split()[2])
                            for line in text.splitlines() if line.startswith("GATE_PATH "))

@@ -1,34 +1,12 @@
 # run as: openroad -exit scripts/report_slack.tcl, with the CLOCK_CHECK_* variables set by scripts/report_slack.py
 
-foreach lef $::env(CLOCK_CHECK_LEFS) { read_lef $lef }
-foreach lib $::env(CLOCK_CHECK_LIBS) { read_liberty $lib }
-read_def $::env(CLOCK_CHECK_DEF)
-
-# without parasitics the wires are estimated from the placement
-set spef $::env(CLOCK_CHECK_SPEF)
-if {$spef ne ""} {
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-    sta::set_path_divider $divider
-    read_spef $spef
-    sta::set_path_divider /
-}
-
-# a placed design has no tree yet, so its clocks stay ideal
-set ::clock_tree_built [expr {$spef ne ""}]
-cd $::env(CLOCK_CHECK_ROOT)
-foreach sdc $::env(CLOCK_CHECK_SDC) { source $sdc }
-if {$::clock_tree_built} {
-    foreach clock [all_clocks] {
-        if {![$clock is_virtual]} { set_propagated_clock $clock }
-    }
-}
-if {$spef eq ""} {
-    source $::env(CLOCK_CHECK_RC)
-    estimate_parasitics -placement
-}
-sta::set_analysis_type_cmd on_chip_variation
-set_cmd_units -time ns
+source [file join [file dirname [info script]] read_timing.tcl]
 report_wns
+
+# total negative slack and failing endpoints
+foreach kind {max min} {
+    puts [format "SLACK_TOTAL %s %.3f %d" $kind [expr {1e9 * [sta::total_negative_slack_cmd $kind]}] [sta::endpoint_violation_count $kind]]
+}
 
 # worst setup and hold, and the paths that give the thinnest hold
 foreach kind {max min} {

@@ -14,10 +14,11 @@ PYTHON = sys.executable
 def cases(out):
     em, tm2, trunk, share = CASES / "check_em", CASES / "check_tm2_spacing", CASES / "check_clock_trunk", CASES / "check_utilization"
     clock, scan, reset = CASES / "check_clock", CASES / "scan_shift", CASES / "reset_sim"
-    spares = CASES / "check_spares"
+    spares, classes = CASES / "check_spares", CASES / "timing_classes"
     em_command = [PYTHON, "scripts/check_em.py", "--def", str(em / "grid.def"), "--ir"]
     spares_command = [PYTHON, "scripts/check_spares.py", "--share", "300", "600"]
     clock_command = [PYTHON, "scripts/check_clock.py", "--signoff-dir", str(out / "no_signoff_run")]
+    classes_command = [PYTHON, "scripts/timing_classes.py", "--def", str(CASES / "absent.def"), "--out", str(out / "timing_classes")]
     return [
         ("check_em", "good", em_command + [str(em / "good")], True, "EM PASS"),
         ("check_em", "ring_over", em_command + [str(em / "ring_over")], False, "over 60%"),
@@ -75,6 +76,12 @@ def cases(out):
         ("report_sram_paths", "missing", [PYTHON, "scripts/report_sram_paths.py", "--def", str(CASES / "absent.def"),
                                           "--signoff-dir", str(out / "no_signoff_run"), "--flow-spef", str(CASES / "absent.spef"),
                                           "--out", str(out / "sram_paths_absent")], False, "cannot run"),
+        ("timing_classes", "two_paths", classes_command + ["--from-log", str(classes / "two_paths.log")], True, "TIMING CLASSES DONE"),
+        ("timing_classes", "unknown_row", classes_command + ["--from-log", str(classes / "unknown_row.log")], False, "unparsed line"),
+        ("timing_classes", "unclosed", classes_command + ["--from-log", str(classes / "unclosed.log")], False, "not closed"),
+        ("timing_classes", "miscount", classes_command + ["--from-log", str(classes / "miscount.log")], False, "3 expected"),
+        ("timing_classes", "missing", classes_command + ["--signoff-dir", str(out / "no_signoff_run"), "--flow-spef", str(CASES / "absent.spef")],
+         False, "cannot run"),
         ("pinout", "missing", [PYTHON, "scripts/pinout.py", "--def", str(CASES / "absent.def"), "--netlist", str(CASES / "absent.v")],
          False, "cannot run"),
         ("power_em_report", "missing", [PYTHON, "scripts/power_em_report.py", str(out / "no_signoff_run"), "--def", str(CASES / "absent.def")],
