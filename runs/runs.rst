@@ -211,3 +211,12 @@ Runs
      - 0 in sign-off; extra rules: Pad.dR 70 (recommended rule, listed)
      - 937,174
      - r22_release_3_0.rst
+   * - 23
+     - release 3.0 timed at 8.000 ns on sign-off's parasitics, as extracted and at 1.2 times the capacitance; a trial placement at 8.000 ns
+     - +0.042 (own timing, 8.000 ns); -0.183 at 1.2 times the capacitance
+     - 0.000; -0.627 at 1.2 times the capacitance
+     - +0.084 (func and shift, fast, own timing)
+     - n/a
+     - n/a
+     - 859,155 placed at 8.000 ns (857,333 nominal)
+     - r23_125mhz.rst
