@@ -98,7 +98,7 @@ bash scripts/ci.sh
 | gate_proofs | `make prove`: each gated unit against release 1.2's, and the planted faults that the proof must reject |
 | proof_cases | the proof script on small gated and faulty units |
 
-`make signoff` rebuilds the chip from a clean checkout to the GDS with seal ring and fill, and runs the whole sign-off and the project's own checks (`scripts/own_checks.sh`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make base_fill_test` runs the base-layer fill test on the routed chip. `make prove` proves each clock-gated unit equal to release 1.2's unit built with the same package (`scripts/prove_gates.py` with Yosys, and ABC's `dprove` on the miter for the correlator, whose per-block copies have no counterpart in release 1.2) and requires the proof to reject each change under `tests/cases/prove_gates/rejected/`. `python3 scripts/report_slack.py --def DEF --lanes 5` lists the thinnest paths into the correlator's lane sums (`--placement` on a placed DEF, `--cap-scale 1.2` for the capacitance estimate), and `python3 scripts/congestion_map.py --def build/pdl_chip/5_test_hold.def` gives the global-route congestion over the correlator's region before detailed routing. The kit's extra DRC rules, which the committed configuration leaves out, run through sign-off's drc check on a configuration written by `python3 scripts/extra_rules_config.py signoff/pdl_chip.toml build/extra_drc/pdl_chip.toml`, then `signoff run build/extra_drc/pdl_chip.toml --only drc --out build/extra_drc/run`. `make handoff` writes the hand-off views into `build/pdl_chip/views/`, listed in the integration notes.
+`make signoff` rebuilds the chip from a clean checkout to the GDS with seal ring and fill, and runs the whole sign-off and the project's own checks (`scripts/own_checks.sh`). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make base_fill_test` runs the base-layer fill test on the routed chip. `make prove` proves each clock-gated unit equal to release 1.2's unit built with the same package (`scripts/prove_gates.py` with Yosys, and ABC's `dprove` on the miter for the correlator, whose per-block copies have no counterpart in release 1.2) and requires the proof to reject each change under `tests/cases/prove_gates/rejected/`. `python3 scripts/report_slack.py --def DEF --lanes 5` lists the thinnest paths into the correlator's lane sums (`--placement` on a placed DEF, `--cap-scale 1.2` for the capacitance estimate), `python3 scripts/timing_classes.py --def DEF` groups the endpoints that fail setup by start unit, end unit and macro with the cause of each class, and lists the worst paths by stage (`--interfaces` adds the report port and the bounded crossings; `CORE_PERIOD_NS=8.0` times the faster grade), and `python3 scripts/congestion_map.py --def build/pdl_chip/5_test_hold.def` gives the global-route congestion over the correlator's region before detailed routing. The kit's extra DRC rules, which the committed configuration leaves out, run through sign-off's drc check on a configuration written by `python3 scripts/extra_rules_config.py signoff/pdl_chip.toml build/extra_drc/pdl_chip.toml`, then `signoff run build/extra_drc/pdl_chip.toml --only drc --out build/extra_drc/run`. `make handoff` writes the hand-off views into `build/pdl_chip/views/`, listed in the integration notes.
 
 It needs the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), besides OpenROAD, KLayout, Verilator and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
