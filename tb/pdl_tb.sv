@@ -177,13 +177,46 @@ module pdl_tb;
     return {source.substr(0, length - 13), "tests/cases"};
   endfunction
 
+  // One set of cases for each core period, named after the nominal period in whole picoseconds. A wrong set
+  // stops the run even with +keep_going, since nothing after it can be judged.
+  function automatic bit case_set_matches(input string folder, input longint nominal_ps);
+    logic [31:0] stated [0:1];
+    int file;
+    string problem;
+    problem = "";
+    file = $fopen({folder, "/period.hex"}, "r");
+    if (file == 0) begin
+      problem = $sformatf("no case set for +period_ns=%0.3f (%s/period.hex not found); run model/make_cases.py",
+                          core_period, folder);
+    end else begin
+      $fclose(file);
+      stated[0] = '1;
+      stated[1] = '1;
+      $readmemh({folder, "/period.hex"}, stated);
+      if (stated[1] !== '1)
+        problem = $sformatf("%s/period.hex holds more than one value", folder);
+      else if (stated[0] !== 32'(nominal_ps))
+        problem = $sformatf("%s/period.hex gives %0d ps, but +period_ns=%0.3f asks for %0d ps", folder, stated[0],
+                            core_period, nominal_ps);
+    end
+    if (problem == "") return 1'b1;
+    keep_going = 1'b0;
+    fail(problem);
+    return 1'b0;
+  endfunction
+
   task automatic load_case();
+    string folder;
     string path;
+    longint nominal_ps;
     int line;
-    path = $sformatf("%s/%s.hex", case_folder(), test_name);
+    nominal_ps = longint'(core_period * 1000.0);
+    folder = $sformatf("%s/core_%0dps", case_folder(), nominal_ps);
+    if (!case_set_matches(folder, nominal_ps)) return;
+    path = $sformatf("%s/%s.hex", folder, test_name);
     for (int i = 0; i < 16384; i++) case_memory[i] = '1;
     $readmemh(path, case_memory);
-    $readmemh({case_folder(), "/shapes.hex"}, shape_memory);
+    $readmemh({folder, "/shapes.hex"}, shape_memory);
     if (tag_of(0) != TAG_HEADER) fail($sformatf("%s has no header", path));
     case_segments = aux_of(0);
     case_lanes = int'(payload_of(0)[7:0]);
@@ -464,7 +497,8 @@ module pdl_tb;
   logic [31:0] ctrl_shadow = 0;
   logic [31:0] irq_enable_shadow = 0;
 
-  task automatic spi_frame(input logic [95:0] bits, input int count, input bit read, output logic [31:0] data);
+  task automatic spi_frame(input logic [95:0] bits, input int count, input bit read, output logic [31:0] data,
+                           input bit hold_last = 1'b0);
     wait (!spi_busy);
     spi_busy = 1'b1;
     data = 0;
@@ -475,6 +509,12 @@ module pdl_tb;
       if (read && i >= 24 && i < 56) data = {data[30:0], spi_miso};
       else if (rst_n && spi_miso !== 1'b0) fail($sformatf("spi_miso is %b outside the data bits, edge %0d", spi_miso, i + 1));
       #1.0;
+      // hold_last keeps the last rising edge back until two bytes of a record have arrived, then gives it 1 ns
+      // after a core_clk edge
+      if (hold_last && i == count - 1) begin
+        for (int cycle = 0; cycle < 64 && receive_bytes < 2; cycle++) @(posedge core_clk);
+        #1.0;
+      end
       spi_sclk = 1'b1;
       spi_last_edge_time = $realtime;
       spi_last_edge_adc = adc_now;
@@ -490,9 +530,9 @@ module pdl_tb;
     spi_busy = 1'b0;
   endtask
 
-  task automatic spi_write(input int address, input logic [31:0] data);
+  task automatic spi_write(input int address, input logic [31:0] data, input bit hold_last = 1'b0);
     logic [31:0] unused;
-    spi_frame({48'd0, 1'b0, 15'(address), data}, 48, 1'b0, unused);
+    spi_frame({48'd0, 1'b0, 15'(address), data}, 48, 1'b0, unused, hold_last);
     if (address == CTRL) ctrl_shadow = data & 32'h77;
     if (address == IRQ_ENABLE) irq_enable_shadow = data & 32'h1F;
   endtask
@@ -1293,14 +1333,16 @@ module pdl_tb;
     join_none
     run_segment(1);
     predict_cut(arrival);
-    middle = arrival + 8.0 * core_period;
-    // the soft reset starts about three core cycles after the 48th rising edge
-    middle -= spi_half + 47.0 * 2.0 * spi_half + 3.0 * core_period;
+    // The cut record can start up to one 16-cycle sweep round before or after the first record's latency predicts,
+    // which is longer than the record lasts. The write therefore reaches its 48th rising edge 24 cycles ahead of
+    // the prediction and holds it there until the record is under way. The soft reset starts about three core
+    // cycles after that edge.
+    middle = arrival - 24.0 * core_period - (spi_half + 47.0 * 2.0 * spi_half);
     if (middle < $realtime) fail("the record to cut by the soft reset came too early");
     #(middle - $realtime);
     cut_window = 1'b1;
     partial_bytes = 0;
-    spi_write(CTRL, ctrl_shadow | 32'h100);
+    spi_write(CTRL, ctrl_shadow | 32'h100, 1'b1);
     epoch_edge = spi_last_edge_adc;
     epoch_slack = 40;
     #(4.0 * core_period);
@@ -1445,17 +1487,37 @@ module pdl_tb;
     end
   endtask
 
+  // The simulator rounds each half period of core_clk to 1 ps, so the common phase is found from the rounded
+  // period (8,696 ps for +period_ns=8.695), not from the nominal one.
+  function automatic longint common_phase_samples();
+    longint core_ps;
+    longint divisor;
+    longint rest;
+    longint next;
+    core_ps = 2 * longint'(1000.0 * (core_period / 2.0));
+    divisor = core_ps;
+    rest = 10000;
+    while (rest != 0) begin
+      next = divisor % rest;
+      divisor = rest;
+      rest = next;
+    end
+    return core_ps / divisor;
+  endfunction
+
   // A write of 1 to bit 4 placed on the cycle in which a record is accepted must leave the bit set. Every trial
-  // starts from rst_n at the same phase of both clocks (1,087 adc_clk periods are 1,250 core_clk periods at the
-  // simulated 8.696 ns), so its record is accepted in the same cycle. The first trial finds that cycle, where irq
-  // rises, and the delay from the start of a write frame to the fall of irq. The others place the clear from
-  // two cycles after the acceptance to two cycles before it.
+  // starts from rst_n at the same phase of both clocks, so its record is accepted in the same cycle. The first
+  // trial finds that cycle, where irq rises, and the delay from the start of a write frame to the fall of irq.
+  // The others place the clear from two cycles after the acceptance to two cycles before it.
   task automatic test_record_clear();
     int offset [5] = '{2, 1, 0, -1, -2};
     longint accept_after;
     longint write_after;
+    longint phase_samples;
     accept_after = -1;
     write_after = -1;
+    phase_samples = common_phase_samples();
+    if (verbose) $display("record clear trials start every %0d adc_clk periods", phase_samples);
     directed = 1'b1;
     watching = 1'b1;
     fork
@@ -1465,7 +1527,7 @@ module pdl_tb;
       longint released;
       longint start;
       logic [31:0] value;
-      while (adc_now % 1087 != 0) @(negedge adc_clk);
+      while (adc_now % phase_samples != 0) @(negedge adc_clk);
       pulse_reset(200.0);
       released = core_cycles;
       directed_records = 0;
