@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+from fractions import Fraction
 from pathlib import Path
 
 import pdl_model as m
@@ -31,12 +32,16 @@ TAG_SEGMENT_END = 0xFE
 TAG_END = 0xFF
 
 EXACT, TABLE, CUT_RESET, CUT_SOFT = range(4)
+SEARCHED = ("matched", "unmatched")
 
 SEEDS = (0xACE1, 0x1D2C, 0x5EED)
 PREFIX = 1024
 
-# set by main for the lane count being generated, and by write_case for a retried layout
+# set by main for the lane count and core period being generated, and by write_case for a retried layout
 LANES = 12
+PERIOD = m.CORE_NS
+# scenario points moved on purpose, to see the intent check fail (--move NAME=SAMPLES)
+MOVES = {}
 SCALE = 1.0
 VARIANT = 0
 HOLD = True
@@ -83,7 +88,24 @@ def enable(extra=0, irq=0):
 # segments of each test
 
 def search_samples(lanes, overhead):
-    return (m.derived(lanes).multiply_cycles + overhead) * 20 / 23
+    return (m.derived(lanes).multiply_cycles + overhead) * float(m.period_fraction(PERIOD) / m.ADC_NS)
+
+
+def simulated_period_ps():
+    """The core period that a simulator at 1 ps precision makes of two half periods."""
+    half = Fraction(str(PERIOD)) * 500
+    return 2 * int(half + Fraction(1, 2))
+
+
+def race_period(nominal=4508, spread=120):
+    """A pulse spacing, in samples, that is closest to a whole number of 16-cycle queue rounds at the simulated
+    period, so that every pulse meets the round at one phase (4,508 samples at 8.696 ns)."""
+    round_ps = 16 * simulated_period_ps()
+
+    def drift(samples):
+        rest = samples * int(m.ADC_NS * 1000) % round_ps
+        return min(rest, round_ps - rest)
+    return min(range(nominal - spread, nominal + spread + 1), key=lambda n: (drift(n), abs(n - nominal)))
 
 
 def at(time):
@@ -114,16 +136,22 @@ def deadline():
         raise SystemExit("deadline: no arrival for A that keeps it and drops B")
     wait_longest = d.d_start + busy * longest - offset
     events = []
+    expected = []
     starts = (300, 300 + round((busy + 3) * longest) + 1000)
     for number, start in enumerate(starts):
         events += pair(start, 2, 900, 400)
         if busy > 1:
             events += single(start + 60, 2, 120)
         events += pair(start + offset, 0, 1000)
+        expected.append((0, start + offset, SEARCHED, "A, waiting behind busy searches"))
         if number == 0:
-            events += single(start + offset + gap, 1)
+            late = start + offset + gap + MOVES.get("deadline.late", 0)
+            events += single(late, 1)
+            expected.append((1, late, ("late",), "B, past D_KEEP at its turn"))
         else:
-            events += single(start + offset + round(wait_longest + longest - d.d_keep + margin) + 40, 1)
+            kept = start + offset + round(wait_longest + longest - d.d_keep + margin) + 40 + MOVES.get("deadline.kept", 0)
+            events += single(kept, 1)
+            expected.append((1, kept, SEARCHED, "B, inside D_KEEP at its turn"))
 
     # a burst of twenty pulses fills the queue and the entries left behind expire together; a search started
     # ahead of it is placed so that no search can end while they expire
@@ -138,18 +166,25 @@ def deadline():
         raise SystemExit("deadline: no start for the search ahead of the burst")
     if ahead:
         events += single(burst - ahead, 0, 260)
+    burst_pulses = []
     for number in range(20):
         sign = 1 if (number // 3) % 2 == 0 else -1
-        events += single(burst + 11 * number, number % 3, sign * (280 + 5 * number))
+        burst_pulses += single(burst + 11 * number + MOVES.get("deadline.burst", 0) * number, number % 3,
+                               sign * (280 + 5 * number))
+    events += burst_pulses
     events += pair(burst + round(5 * longest) + 2000, 1, 1500)
+    expected.append((1, burst + round(5 * longest) + 2000, ("matched",), "the pair after the burst"))
     writes = [Write(starts[1] - 1000, m.IRQ_STATUS, m.IRQ_DROP), Write(burst - ahead - 900, m.IRQ_STATUS, m.IRQ_DROP)]
     probes = [Probe(starts[1] - 1500, m.IRQ_STATUS), Probe(starts[1] - 500, m.IRQ_STATUS),
               Probe(burst - ahead - 600, m.IRQ_STATUS), Probe(burst + 1500, m.IRQ_STATUS)]
-    return [(Segment("deadline", channels(), events, setup=enable(irq=m.IRQ_DROP), writes=writes, probes=probes), EXACT)]
+    segment = Segment("deadline", channels(), events, setup=enable(irq=m.IRQ_DROP), writes=writes, probes=probes)
+    segment.expected = expected
+    segment.burst = [(e.channel, e.time) for e in burst_pulses]
+    return [(segment, EXACT)]
 
 
 def workload():
-    segment = m.workload_segment(m.full_rate_interval(LANES), 8)
+    segment = m.workload_segment(m.full_rate_interval(LANES, PERIOD), 8)
     segment.name = "workload"
     return [(segment, TABLE)]
 
@@ -172,6 +207,7 @@ def reflection():
     events += pair(at(5000), 2, 1700, 280, 0.7) + pair(at(7900), 0, 400, 300, 0.6)
     for number, lag in enumerate((1350, 1530, 1770, 1990, 1415, 1860)):
         events += pair(at(10500 + 2600 * number), number % 3, lag, 290 + 10 * number, 0.65)
+    pairs = list(events)
     # Pulses on the other channels arrive between a discharge and its reflection, so that the reflection waits in
     # a different queue slot each time. They expire or are searched once the discharge is done.
     start = at(26500)
@@ -179,12 +215,19 @@ def reflection():
     for number in range(1, 15):
         channel = number % 3
         time = start + step * (number - 1)
-        events += pair(time, channel, 1500 + 7 * number, 300, 0.65)
+        discharge = pair(time, channel, 1500 + 7 * number, 300, 0.65)
+        events += discharge
+        pairs += discharge
         others = [c for c in range(3) if c != channel]
         # the last layouts leave the fillers out, for lane counts at which no filler timing is safe
         for filler in range(number if VARIANT < 4 else 0):
             events += single(time + 60 + 157 * VARIANT + 34 * (filler // 2), others[filler % 2], 260 + 3 * filler)
-    return [(Segment("reflection", channels(), events, setup=enable()), EXACT)]
+    segment = Segment("reflection", channels(), events, setup=enable())
+    # the discharges are searched and their reflections absorbed; the fillers may expire
+    segment.expected = [(e.channel, e.time, ("matched",) if e.shape == 0 else ("absorbed",), "discharge and reflection")
+                        for e in pairs]
+    segment.drops = True
+    return [(segment, EXACT)]
 
 
 def coincident():
@@ -286,11 +329,10 @@ def calibration():
 
 def round_trip_race(offsets=range(-9, 11)):
     # The search behind each update starts on the queue sweep's 16-cycle round, so the writes step one core
-    # cycle at a time over more than a round. 4,508 samples is a whole number of rounds at the 8.696 ns that
-    # the simulators make of the core period, so every pulse meets the round at one phase.
+    # cycle at a time over more than a round, and the pulses are spaced by a whole number of rounds.
     lag = 1000
     old, new = lag * 16 + 800, lag * 16 + 4000
-    period = 4508
+    period = race_period()
     events = pair(300, 0, lag)
     writes = []
     probes = []
@@ -370,7 +412,7 @@ class TimingDependent(Exception):
 
 def run_segment(lanes, segment, corner):
     overhead, fifo_ns, ready, shift = corner
-    chip = m.Chip(lanes, Timing(overhead, fifo_ns, ready), HOLD)
+    chip = m.Chip(lanes, Timing(overhead, fifo_ns, ready), HOLD, PERIOD)
     work = copy.deepcopy(segment)
     work.prefix = PREFIX + shift
     if not work.length:
@@ -433,6 +475,32 @@ def entry(tag, aux, payload):
     return f"{tag:02x}{aux & 0xFFFFFF:06x}{payload & 0xFFFFFFFFFFFFFFFF:016x}"
 
 
+def check_intent(test, segment, outcome):
+    """Each deadline and burst pulse meets the fate that its scenario was laid out for, and no other exact
+    segment drops a pulse."""
+    fates = {}
+    for (channel, t0), fate in outcome.fates.items():
+        fates.setdefault(channel, []).append((t0 - outcome.prefix, fate))
+
+    def fate_of(channel, time):
+        # a pulse's t0 is its event time, or up to a few samples later for a slow shape
+        found = [fate for t0, fate in fates.get(channel, []) if 0 <= t0 - time <= 8]
+        return found[0] if len(found) == 1 else f"{len(found)} pulses"
+    where = f"{test}/{segment.name} at {PERIOD} ns"
+    for channel, time, allowed, label in getattr(segment, "expected", []):
+        fate = fate_of(channel, time)
+        if fate not in allowed:
+            raise SystemExit(f"{where}: {label} (channel {'ABC'[channel]}, sample {time}) is {fate}, "
+                             f"not {' or '.join(allowed)}")
+    burst = [fate_of(channel, time) for channel, time in getattr(segment, "burst", [])]
+    if burst:
+        if burst.count("full") < 1 or burst.count("late") < 1 or any(f not in SEARCHED + ("full", "late") for f in burst):
+            raise SystemExit(f"{where}: the burst does not fill the queue and expire together ({', '.join(burst)})")
+    dropped = sum(outcome.counters[c][m.DROPPED_FULL] + outcome.counters[c][m.DROPPED_LATE] for c in range(m.CHANNELS))
+    if dropped and not getattr(segment, "drops", bool(burst)):
+        raise SystemExit(f"{where}: {dropped} pulses are dropped, and the scenario was laid out for none")
+
+
 def write_case(path, lanes, test, segments):
     d = m.derived(lanes)
     lines = [HEADER_LINE]
@@ -440,6 +508,8 @@ def write_case(path, lanes, test, segments):
     for number, (segment, kind) in enumerate(segments):
         segment.cut = kind in (CUT_RESET, CUT_SOFT)
         outcome = check_timing(test, lanes, segment, kind)
+        if kind == EXACT:
+            check_intent(test, segment, outcome)
         # the model runs at its nominal timing for the longest search, so the quiet point allows for the largest overhead
         slack = outcome.searches * (110 - m.DEFAULT_OVERHEAD) + 400
         quiet = segment.length if kind in (CUT_RESET, CUT_SOFT) else outcome.quiet_sample + slack
@@ -524,34 +594,51 @@ def write_shapes(path):
     path.write_text("\n".join(lines) + "\n")
 
 
+def set_name(period_ns):
+    return f"core_{round(Fraction(str(period_ns)) * 1000)}ps"
+
+
 def main():
     root = Path(__file__).resolve().parent.parent
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, default=m.lanes_from_package(root))
-    parser.add_argument("--out", default=str(root / "tests" / "cases"))
+    parser.add_argument("--period-ns", type=float, default=m.CORE_NS, help="core clock period of the case set")
+    parser.add_argument("--out", default=str(root / "tests" / "cases"), help="folder that holds one set per period")
     parser.add_argument("--no-hold", action="store_true",
                         help="drop an entry at its deadline even while a running search could still absorb it")
+    parser.add_argument("--move", action="append", default=[], metavar="NAME=SAMPLES",
+                        help="move a scenario point (deadline.late, deadline.kept, deadline.burst)")
     parser.add_argument("tests", nargs="*", default=list(TESTS))
     args = parser.parse_args()
-    global LANES, SCALE, HOLD
+    global LANES, SCALE, HOLD, PERIOD
     LANES = args.lanes
     HOLD = not args.no_hold
+    PERIOD = args.period_ns
+    for move in args.move:
+        name, _, samples = move.partition("=")
+        MOVES[name] = int(samples)
+    chip, bound = m.derived(LANES), m.derived(LANES, m.period_fraction(PERIOD))
+    if bound.d_start > chip.d_start or bound.d_keep < chip.d_keep:
+        raise SystemExit(f"at {PERIOD} ns D_START {chip.d_start} and D_KEEP {chip.d_keep} are unsafe "
+                         f"(the bounds are {bound.d_start} and {bound.d_keep})")
     SCALE = max(1.0, search_samples(LANES, 110) / search_samples(12, 110))
-    out = Path(args.out)
+    out = Path(args.out) / set_name(PERIOD)
     out.mkdir(parents=True, exist_ok=True)
     write_shapes(out / "shapes.hex")
-    print(f"LANES {args.lanes}, D_START {m.derived(args.lanes).d_start}, D_KEEP {m.derived(args.lanes).d_keep}")
+    (out / "period.hex").write_text(f"{HEADER_LINE}\n{round(Fraction(str(PERIOD)) * 1000):08x}\n")
+    print(f"LANES {LANES}, core period {PERIOD} ns, D_START {chip.d_start}, D_KEEP {chip.d_keep} "
+          f"(true bound {bound.d_keep} at this period)")
     print("counters per channel: detected/matched/unmatched/dropped_full/dropped_late")
     global VARIANT
     for test in args.tests:
         for VARIANT in range(6):
             try:
-                write_case(out / f"{test}.hex", args.lanes, test, TESTS[test]())
+                write_case(out / f"{test}.hex", LANES, test, TESTS[test]())
                 break
             except TimingDependent as problem:
                 print(f"{test}: {problem}, retrying with another layout")
         else:
-            raise SystemExit(f"{test}: every layout depends on timing at LANES {args.lanes}")
+            raise SystemExit(f"{test}: every layout depends on timing at LANES {LANES}")
 
 
 if __name__ == "__main__":

@@ -4,6 +4,7 @@
 import argparse
 import re
 from dataclasses import dataclass, field
+from fractions import Fraction
 from pathlib import Path
 
 RING_SAMPLES = 4096
@@ -14,6 +15,8 @@ LAGS = 2048
 BINS = 512
 CHANNELS = 3
 CORE_NS = 8.695
+# the chip's constants hold from 115 MHz, where the writer adds the most samples per core cycle
+SLOWEST_CORE_NS = Fraction(200, 23)
 ADC_NS = 10.0
 DEFAULT_OVERHEAD = 40
 CHIP_ID = 0x50444C32
@@ -75,12 +78,23 @@ class Derived:
     limit: float
 
 
-def derived(lanes):
+def derived(lanes, core_ns=SLOWEST_CORE_NS):
+    """The window constants for a core period. The chip holds those of the slowest clock, 115 MHz; at a faster
+    clock the writer adds fewer samples per cycle, so the same D_START holds and the true D_KEEP is larger."""
+    written = Fraction(core_ns) / Fraction(ADC_NS)
     window = lanes + TEMPLATE_LEN - 1
     groups = ceil_div(LAGS, lanes)
-    d_start = max(g * lanes + window + FEED_LEAD - (16 * g * 20) // 23 for g in range(groups)) + 4
-    room = [RING_SAMPLES - 8 - (ceil_div(16 * (g + 1) * 20, 23) - g * lanes) for g in range(groups)]
+    d_start = max(g * lanes + window + FEED_LEAD - int(16 * g * written) for g in range(groups)) + 4
+    room = [RING_SAMPLES - 8 - (ceil_div((16 * (g + 1) * written).numerator, (16 * (g + 1) * written).denominator)
+                                - g * lanes) for g in range(groups)]
     return Derived(lanes, window, groups, 16 * groups, d_start, min(room), room[0], 32768 / lanes + 110)
+
+
+def period_fraction(core_ns):
+    """A period in ns as an exact fraction, with 8.695 read as 115 MHz."""
+    if abs(float(core_ns) - float(SLOWEST_CORE_NS)) < 0.001:
+        return SLOWEST_CORE_NS
+    return Fraction(str(core_ns))
 
 
 def lanes_from_package(root):
@@ -372,19 +386,21 @@ class Outcome:
     quiet_sample: int
     absorbed: int
     searched: list = field(default_factory=list)
+    fates: dict = field(default_factory=dict)
 
 
 class Chip:
     """One segment of operation from a reset, at the level of core cycles."""
 
-    def __init__(self, lanes, timing=None, hold=True):
+    def __init__(self, lanes, timing=None, hold=True, core_ns=CORE_NS):
         self.lanes = lanes
         self.d = derived(lanes)
         self.timing = timing or Timing()
         self.hold = hold
+        self.core_ns = core_ns
 
     def sample_cycle(self, index):
-        return int(-(-(index * ADC_NS + self.timing.fifo_ns) // CORE_NS))
+        return int(-(-(index * ADC_NS + self.timing.fifo_ns) // self.core_ns))
 
     def run(self, segment):
         d = self.d
@@ -495,6 +511,7 @@ class Chip:
         relative = [w for w in timed if w.after_record >= 0]
         busy_from = None
         searched = []
+        fates = {}
         last_activity = 0
         saturated_spans = []
         detect_index = 0
@@ -527,12 +544,14 @@ class Chip:
                 if lead(entry, cycle) > d.d_keep and not held(entry):
                     queue.remove(entry)
                     counters[entry.channel][DROPPED_LATE] += 1
+                    fates[(entry.channel, entry.t0)] = "late"
                     irq |= IRQ_DROP
             if waiting:
                 waiting.sort(key=lambda p: p.channel)
                 pulse = waiting.pop(0)
                 if len(queue) >= QUEUE_SLOTS:
                     counters[pulse.channel][DROPPED_FULL] += 1
+                    fates[(pulse.channel, pulse.t0)] = "full"
                     irq |= IRQ_DROP
                 else:
                     pulse.number = order
@@ -548,6 +567,7 @@ class Chip:
                 matched, lag, best, ref = peak(search(pulse), registers[MIN_LAG] & 0x7FF,
                                                registers[MATCH_RATIO] & 0x7F)
                 searched.append((pulse.channel, pulse.t0, matched, lag, best, ref))
+                fates[(pulse.channel, pulse.t0)] = "matched" if matched else "unmatched"
                 channel = pulse.channel
                 if matched:
                     counters[channel][MATCHED] += 1
@@ -558,6 +578,7 @@ class Chip:
                                 queue.remove(entry)
                                 counters[channel][MATCHED] += 1
                                 absorbed += 1
+                                fates[(entry.channel, entry.t0)] = "absorbed"
                     if (registers[CTRL] >> (4 + channel)) & 1:
                         t_avg[channel] = calibrate(lag, t_avg[channel])
                         recip[channel] = reciprocal(t_avg[channel])
@@ -618,7 +639,7 @@ class Chip:
         while quiet < total and pop[quiet] <= activity:
             quiet += 1
         return Outcome(records, record_cycles, counters, searches, irq, final, probe_values, hist, t_avg,
-                       done_stamps, pulse_table, cycle, longest, quiet - prefix, absorbed, searched)
+                       done_stamps, pulse_table, cycle, longest, quiet - prefix, absorbed, searched, fates)
 
     def _write(self, write, registers, t_avg, recip, hist, cycle, irq):
         address, data = write.address, write.data
@@ -687,18 +708,18 @@ def workload_segment(pair_interval_us=66.0, pairs_per_channel=4):
                    length=last + 2 * LAGS + 200)
 
 
-def full_rate_interval(lanes):
+def full_rate_interval(lanes, core_ns=CORE_NS):
     """Pair interval per channel that offers the three channels together 1.09 pulses per search."""
     d = derived(lanes)
-    return round(CHANNELS * (d.multiply_cycles + DEFAULT_OVERHEAD) * CORE_NS / 1000 / 1.09, 1)
+    return round(CHANNELS * (d.multiply_cycles + DEFAULT_OVERHEAD) * core_ns / 1000 / 1.09, 1)
 
 
-def throughput_table(lanes_list, pairs_per_channel=8):
+def throughput_table(lanes_list, pairs_per_channel=8, core_ns=CORE_NS):
     rows = []
     for lanes in lanes_list:
         d = derived(lanes)
-        chip = Chip(lanes)
-        segment = workload_segment(full_rate_interval(lanes), pairs_per_channel)
+        chip = Chip(lanes, core_ns=core_ns)
+        segment = workload_segment(full_rate_interval(lanes, core_ns), pairs_per_channel)
         segment.length += pairs_per_channel * 3 * (d.multiply_cycles + DEFAULT_OVERHEAD)
         outcome = chip.run(segment)
         first, last = outcome.saturated
@@ -707,10 +728,11 @@ def throughput_table(lanes_list, pairs_per_channel=8):
             mean = (stamps[last] - stamps[first + 1]) / (last - first - 1)
         else:
             mean = float("nan")
-        span_s = (stamps[last] - stamps[first + 1]) * CORE_NS * 1e-9 if last - first >= 2 else float("nan")
+        span_s = (stamps[last] - stamps[first + 1]) * core_ns * 1e-9 if last - first >= 2 else float("nan")
         pairs = sum(1 for c in outcome.record_cycles if stamps[first + 1] < c <= stamps[last])
         dropped = sum(outcome.counters[c][DROPPED_LATE] + outcome.counters[c][DROPPED_FULL] for c in range(CHANNELS))
-        rows.append((lanes, full_rate_interval(lanes), d.multiply_cycles, d.d_start, d.d_keep, mean, d.limit, 115e6 / mean,
+        rows.append((lanes, full_rate_interval(lanes, core_ns), d.multiply_cycles, d.d_start, d.d_keep, mean, d.limit,
+                     1e9 / core_ns / mean,
                      pairs / span_s if span_s else 0.0, dropped, outcome.absorbed))
     return rows
 
@@ -731,16 +753,22 @@ def print_throughput(rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, nargs="*", help="lane counts to tabulate (default: 8 to 16)")
+    parser.add_argument("--period-ns", type=float, default=CORE_NS, help="core clock period")
     parser.add_argument("--root", default=str(Path(__file__).resolve().parent.parent))
     args = parser.parse_args()
     lanes = lanes_from_package(args.root)
     d = derived(lanes)
+    bound = derived(lanes, period_fraction(args.period_ns))
+    if bound.d_start > d.d_start or bound.d_keep < d.d_keep:
+        raise SystemExit(f"at {args.period_ns} ns the chip's D_START {d.d_start} and D_KEEP {d.d_keep} are unsafe "
+                         f"(they would need {bound.d_start} and at most {bound.d_keep})")
     print(f"LANES {lanes}: window {d.window} samples, {d.groups} groups, multiply phase {d.multiply_cycles} cycles")
     print(f"D_START {d.d_start} samples, D_KEEP {d.d_keep} samples (last lag group), "
           f"{d.d_keep_first} for the first group alone")
+    print(f"at {args.period_ns} ns the true bounds are D_START {bound.d_start} and D_KEEP {bound.d_keep}")
     print(f"throughput limit {d.limit:.1f} cycles per search, overhead budget {d.limit - d.multiply_cycles:.1f} cycles")
     print()
-    print_throughput(throughput_table(args.lanes or list(range(8, 17))))
+    print_throughput(throughput_table(args.lanes or list(range(8, 17)), core_ns=args.period_ns))
 
 
 if __name__ == "__main__":

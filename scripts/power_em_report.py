@@ -140,7 +140,12 @@ def workload_blocks(run, report, cases):
         rows.append(["records sent in the run", number(activity["records"])])
     blocks = {"workload": list_table(["Item", "Value"], rows, (40, 60))}
 
-    case_file = cases or (activity["root"] / "tests" / "cases" / f"{activity['test']}.hex" if activity["root"] else None)
+    # the simulated period is the nominal one rounded to whole picoseconds per half period
+    case_file = cases
+    if not case_file and activity["root"]:
+        sets = [folder for folder in (activity["root"] / "tests" / "cases").glob("core_*ps")
+                if abs(int(folder.name[5:-2]) - period * 1000) <= 1.0]
+        case_file = sets[0] / f"{activity['test']}.hex" if len(sets) == 1 else None
     if not case_file or not case_file.is_file():
         raise LayoutError(f"no case file of the activity run at {case_file}; give --cases")
     rows = []
