@@ -30,6 +30,12 @@ step() {
 }
 
 step function signoff run "$config" --only lock,design,bench,mutants,coverage -j 8
+
+# the twelve bench runs at the faster grade's period, which sign-off does not run
+other_period=8.0
+step bench_other_period bash -c "python3 scripts/period_config.py $other_period --out build/ci/period_config \
+  && signoff run build/ci/period_config/pdl_chip.toml --only bench -j 8 --out build/ci/bench_other_period"
+step case_generator python3 -m pytest -q -p no:cacheprovider scripts/test_make_cases.py
 step place make place
 step base_fill python3 scripts/test_base_fill.py "$placed" --out build/pdl_chip/base_fill_test_place
 step equivalence make lec
