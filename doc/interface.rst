@@ -28,7 +28,7 @@ Pins
      - 1
      - east
      - ``sg13g2_IOPadIn``
-     - clock, 8.695 ns (115 MHz), 40 ns in scan shift
+     - clock, 8.695 ns (115 MHz) or 8.000 ns (125 MHz), 40 ns in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -64,7 +64,7 @@ Pins
      - 1
      - south
      - ``sg13g2_IOPadOut30mA``
-     - forwarded clock, 17.39 ns
+     - forwarded clock, ``core_clk`` divided by 2
    * - ``report_data``
      - out
      - 8
@@ -119,6 +119,34 @@ Pins
      - east
      - ``sg13g2_IOPadIn``
      - 0 in functional mode, static in test
+
+Release 3.0 is timed with ``core_clk`` at 115 MHz. A faster speed grade at
+125 MHz (8.000 ns) keeps the pins, the register map and the behaviour in every
+cycle, and a part of that grade also runs at 115 MHz. The function holds for any ``core_clk`` from 115 MHz to 133.3 MHz, the
+range over which the window constants ``D_START`` and ``D_KEEP`` in CONFIG and
+CONFIG2 stay safe (PENNYROYAL-PDL specification, section Clock range). Below
+115 MHz, entries could be searched after their samples were overwritten. The
+periods that follow from ``core_clk`` are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Period
+     - 115 MHz (release 3.0)
+     - 125 MHz grade
+   * - ``core_clk``
+     - 8.695 ns
+     - 8.000 ns
+   * - ``report_clk``
+     - 17.39 ns
+     - 16.00 ns
+   * - DONE_STAMP cycle field wrap, 2^20 cycles
+     - 9.12 ms
+     - 8.39 ms
+   * - one search of 2,736 multiply cycles
+     - 23.8 us
+     - 21.9 us
 
 The 50 signal pins are timed with 10 pF on every output. The supply pads are
 listed in the integration notes. In test mode ``adc_a[3:0]`` and ``adc_c[3:0]``
@@ -426,8 +454,9 @@ The counters are 32 bits and wrap from 0xFFFFFFFF to 0. The core cycle counter
 is a free-running 20-bit counter, and it and DONE_STAMP are reset by ``rst_n``
 only. The mean search time is the difference of two DONE_STAMP cycle fields,
 modulo 2^20, divided by the difference of their search fields, modulo 2^12.
-The cycle field wraps every 9.12 ms, about 380 searches of a saturated
-correlator at 12 lanes, so the two reads must be less than that apart.
+The cycle field wraps every 2^20 core cycles (9.12 ms at 115 MHz, 8.39 ms at
+125 MHz), about 380 searches of a saturated correlator at 12 lanes at either
+rate, so the two reads must be less than that apart.
 
 
 Interrupts

@@ -16,7 +16,9 @@ the report port. Every detected pulse ends as matched, unmatched or dropped,
 and each outcome has its own counter.
 
 The chip is one flat level, ``pdl_chip``, in IHP SG13G2 with a 70-pad ring. The
-core logic is ``pdl_core``. It runs at 115 MHz and holds 13 SRAM macros. There
+core logic is ``pdl_core``. It runs at 115 MHz in release 3.0, and its
+constants hold for a core clock of 115 to 133.3 MHz (see `Clock range`_). It
+holds 13 SRAM macros. There
 are no hardened partitions, so the clock tree is built in one view of the whole
 core.
 
@@ -48,7 +50,7 @@ Clocks and modes
      - Domain
    * - ``core_clk``
      - pad ``core_clk``, east
-     - 8.695 ns (115 MHz)
+     - 8.695 ns (115 MHz), 8.000 ns (125 MHz) in the faster grade
      - all processing, register file, core side of the SPI bridge
    * - ``adc_clk``
      - pad ``adc_clk``, west
@@ -61,18 +63,21 @@ Clocks and modes
    * - ``report_div_clk``
      - ``core_clk`` divided by 2 in a core-domain flop, taken after the test
        clock mux
-     - 17.39 ns
+     - 17.39 ns (16.00 ns)
      - report serializer
    * - ``report_clk``
      - output port, the forwarded ``report_div_clk``
-     - 17.39 ns
+     - 17.39 ns (16.00 ns)
      - board
 
 The ``core_clk`` to ``report_div_clk`` transfer is synchronous and needs no
 exception. The report registers run on ``report_div_clk``, so the report port
 gets its own clock at the boundary. The ADC FIFOs, the SPI bridge and the reset
 synchronizers are the only asynchronous crossings. Their paths are bounded by
-one core period (8.695 ns) and are not timed for hold.
+one core period (8.695 ns, or 8.000 ns in the faster grade) and are not timed
+for hold. The functional constraints take the faster grade's period from the
+environment variable ``CORE_PERIOD_NS``, so that both grades are timed from one
+file, and the crossing bound follows it.
 
 .. list-table::
    :header-rows: 1
@@ -549,9 +554,10 @@ reset reaches none of them.
 Search timing
 =============
 
-The ring is written at ``100 / 115 = 20 / 23`` samples per core cycle (0.87).
-A search reads ``LANES`` new samples per 16 cycles, 0.75 per cycle at 12 lanes,
-which is slower than the writer. Once a search has started the reader therefore
+The ring is written at ``r = 100 / f`` samples per core cycle, for a core
+clock of ``f`` MHz: ``20 / 23`` (0.87) at 115 MHz and 0.8 at 125 MHz. A search
+reads ``LANES`` new samples per 16 cycles, 0.75 per cycle at 12 lanes, which is
+slower than the writer at either rate. Once a search has started the reader therefore
 never overtakes the writer, and the last lag group, not the first sample, sets
 the deadline.
 
@@ -561,10 +567,10 @@ Start rule
 A search may start when the writer is far enough ahead that every group finds
 its samples written. Group ``g`` begins in cycle ``16g`` of the multiply phase
 and needs the first ``g*LANES + N_WIN + FEED_LEAD`` samples from ``t0`` on,
-while the writer has added ``floor(16g * 20/23)`` samples since the start.
+while the writer has added ``floor(16g * r)`` samples since the start.
 With one word (4 samples) of margin::
 
-   D_START = max over g of (g*LANES + N_WIN + FEED_LEAD - floor(16g * 20/23)) + 4
+   D_START = max over g of (g*LANES + N_WIN + FEED_LEAD - floor(16g * r)) + 4
 
 At 12 lanes the maximum is at ``g = 0``, where the term is
 ``N_WIN + FEED_LEAD = 27 + 8``, so ``D_START`` is 39 samples (0.39 us after
@@ -578,32 +584,40 @@ Deadline
 --------
 
 The first sample of group ``g`` is ``t0 + g*LANES``. It is read by the end of
-cycle ``16(g+1)``, when the writer has added ``ceil(16(g+1) * 20/23)`` samples,
+cycle ``16(g+1)``, when the writer has added ``ceil(16(g+1) * r)`` samples,
 and it is overwritten when the writer reaches 4,096 samples past it. With 8
 samples of margin, because the writer writes whole words and the feeder reads
 two words ahead::
 
-   D_KEEP = min over g of (4096 - 8 - (ceil(16(g+1) * 20/23) - g*LANES))
+   D_KEEP = min over g of (4096 - 8 - (ceil(16(g+1) * r) - g*LANES))
+
+The chip's constants are derived at 115 MHz (``r = 20/23``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 12 20 18 18
+   :widths: 26 10 16 12 12 12 12
 
    * - Limit at 12 lanes
      - Group
      - First sample past ``t0``
-     - Writer advance
-     - Lead
+     - Writer advance, 115 MHz
+     - Lead, 115 MHz
+     - Writer advance, 125 MHz
+     - Lead, 125 MHz
    * - last lag group (``D_KEEP``)
      - 170
      - 2,040
      - 2,380
      - 3,748
+     - 2,189
+     - 3,939
    * - first sample
      - 0
      - 0
      - 14
      - 4,074
+     - 13
+     - 4,075
 
 An entry is kept while its lead is at most 3,748 samples, so it expires
 37.48 us after ``t0``. A rule set on the first sample alone would keep leads
@@ -615,35 +629,61 @@ a registered count, so the lead at the first multiply is at most
 the end of the group, while the feeder has it in the window before the group
 begins, so the excess stays within the margin.
 
-A search (2,736 cycles, in which the writer advances 2,380 samples, 23.8 us)
-is shorter than ``D_KEEP`` (37.48 us). An entry that waits behind one search is
-therefore kept, and a pulse is dropped as late only if its search cannot start
-within 37.48 us of its ``t0``. That takes more than one search ahead of it,
-because a wait for one search leaves a lead of about 2,450 samples at the
-start, while two whole searches take 4,760 samples. A pulse that arrives while
-a search runs is kept if it is the next one searched, and so is an entry that
-was already queued when that search started, if its lead was then at most
-3,748 - 2,380 = 1,368 samples (13.7 us). Of two pulses on two channels at one
-sample, with the correlator idle, both are searched, the second at a lead of
-about 2,450 samples. A third pulse at the same sample would wait for two
-searches and is dropped as late.
+A search takes 2,736 cycles, in which the writer advances 2,380 samples
+(23.8 us) at 115 MHz and 2,189 samples (21.9 us) at 125 MHz. Either is shorter
+than ``D_KEEP`` (37.48 us). An entry that waits behind one search is therefore
+kept, and a pulse is dropped as late only if its search cannot start within
+37.48 us of its ``t0``. That takes more than one search ahead of it, because a
+wait for one search leaves a lead of about 2,450 samples at the start (2,250 at
+125 MHz), while two whole searches take 4,760 samples (4,378). A pulse that
+arrives while a search runs is kept if it is the next one searched, and so is
+an entry that was already queued when that search started, if its lead was
+then at most 3,748 - 2,380 = 1,368 samples (13.7 us) at 115 MHz, or
+3,748 - 2,189 = 1,559 samples (15.6 us) at 125 MHz. Of two pulses on two
+channels at one sample, with the correlator idle, both are searched, the second
+at a lead of about 2,450 samples (2,250). A third pulse at the same sample
+would wait for two searches and is dropped as late at either rate.
 
 A reflection at lag ``L`` passes ``D_KEEP`` once the writer reaches
-``t0 + L + 3,748``. The search of its own pulse decides 2,745 cycles (2,387
-samples) of search and compare after it starts, so a reflection expires before
-that decision when ``L`` is below the start lead of the search less 1,361
-samples. On an idle correlator the start lead is about 65 samples and the
-decision comes some 2,450 samples after ``t0``, before any reflection can
-expire. A reflection can expire first only when its pulse waited in the queue:
-after a wait for one search (a start lead of about 2,450 samples) at lags below
-about 1,090 samples (10.9 us), and at every lag once the start lead passes about
-3,410 samples. The queue therefore records each started search until its
+``t0 + L + 3,748``. The search of its own pulse decides 2,745 cycles of search
+and compare after it starts (2,387 samples at 115 MHz, 2,196 at 125 MHz), so a
+reflection expires before that decision when ``L`` is below the start lead of
+the search less 1,361 samples (1,552 at 125 MHz). On an idle correlator the
+start lead is about 65 samples and the decision comes some 2,450 samples after
+``t0`` (2,260), before any reflection can expire. A reflection can expire first
+only when its pulse waited in the queue: after a wait for one search at lags
+below about 1,090 samples (10.9 us) at 115 MHz or 700 samples (7.0 us) at
+125 MHz, and at every lag once the start lead passes about 3,410 samples
+(3,600). The queue therefore records each started search until its
 decision, and an entry of that search's channel whose ``t0`` lies within the
 absorption window of the search (``t0`` to ``t0`` + 2,055) is exempt from the
 late drop meanwhile. The exemption thus still acts, but only behind a search
 that started late. Such an entry is never started, since its window is no
 longer whole. When the decision comes, an absorbed entry is counted MATCHED and
 any other exempt entry that is late is dropped as late by the normal sweep.
+
+Clock range
+-----------
+
+``D_START`` and ``D_KEEP`` are constants of the RTL, derived at 115 MHz. They
+hold for any core clock from 115 to 133.3 MHz, so one netlist serves release
+3.0 and its 125 MHz grade, with the same behaviour in every cycle.
+
+- ``D_START`` keeps its maximum at group 0 (39 samples) while the writer adds
+  at least ``LANES`` samples in 16 cycles, ``16 * 100 / f >= 12``, which holds
+  up to 133.3 MHz.
+- ``D_KEEP`` is set by the slowest clock, at which the writer adds the most
+  samples per cycle. A faster clock only widens the true bound, to 3,939 samples
+  at 125 MHz. Leads of 3,749 to 3,939 samples are therefore dropped as late at
+  125 MHz although their windows would still be whole. The rule is conservative
+  there, and the extra drops are expected.
+- Below 115 MHz the writer adds more than ``20/23`` samples per cycle, and an
+  entry kept at a lead of 3,748 samples could have its last lag group
+  overwritten before it is read. The chip must not run there.
+
+At a given clock the function is the same cycle for cycle. Which pulses are
+dropped depends on the rate, because a search takes fewer samples at 125 MHz,
+so the testbench holds one set of cases for each rate.
 
 Search overhead
 ---------------
@@ -698,28 +738,38 @@ follow, which costs the full 34.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 14 13 13 13 13
 
    * - Cycles per search
      - Cycles
-     - Time (us)
-     - Searches per second
+     - Time at 115 MHz (us)
+     - Searches per second at 115 MHz
+     - Time at 125 MHz (us)
+     - Searches per second at 125 MHz
    * - expected, overlapped
      - 2,736
      - 23.79
      - about 42,000
+     - 21.89
+     - about 45,700
    * - at the targets, nothing overlapped
      - 2,770
      - 24.09
      - 41,516
+     - 22.16
+     - 45,126
    * - limit
      - 2,840.67
      - 24.70
      - 40,484
-   * - measured, workload run of run 20
-     - 2,756.4
+     - 22.73
+     - 44,004
+   * - measured, workload run of run 20 (115 MHz) and run 23 (125 MHz)
+     - 2,756.4 and 2,756.6
      - 23.97
      - 41,721
+     - 22.05
+     - 45,346
 
 The search rate is shared by the three channels. The requirements give about
 40,000 pairs per second at 12 lanes, one search for each discharge, so the
@@ -732,6 +782,14 @@ workload the next entry is often a possible reflection of the running search,
 for which the correlator waits for the decision. Matched pairs per second
 (36,034 in the same run) are fewer than searches, since not every searched
 pulse has its reflection within reach.
+
+The overhead is counted in core cycles, so it does not depend on the clock.
+With the case set for 8.000 ns, whose workload offers pulses at the same rate
+per search, the testbench measured 2,756.6 cycles per search and 41,403 matched
+pairs per second (run 23). More pairs are matched per search at 125 MHz because
+a search spans fewer samples, so fewer reflections expire while their pulse
+waits (3 dropped as late against 5 in the workload's model run, none dropped
+at a full queue at either rate).
 
 
 Memories

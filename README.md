@@ -14,6 +14,8 @@ The third picture shows the correlator's region west of the notch, with the corr
 
 **Release 3.0.** Release 3.0 is built from commit 7798589 and its figures come from run 22 (`runs/r22_release_3_0.rst`). It sets `LANES` to 12 in the same die, core outline, pad ring, pinout, macro placement, power grid and register map as release 2.0 (ID 0x50444C32; software tells the grades apart by CONFIG). From a clean checkout, `make signoff` gave SIGNOFF PASS with all eleven of the project's own checks passing, `make handoff` wrote the hand-off views, and the release run gave SIGNOFF PASS. At the peak workload the chip completes 41,721 searches per second (2,756.4 cycles each, against 28,076 at 8 lanes) and 36,034 matched pairs per second, with a core power of 43.460 mW at the typical corner, so a search takes 1.042 uJ against release 2.0's 1.455 uJ; these three are goals of the sign-off configuration. The correlator registers its template coefficient byte and a copy of its step count once per block of four lanes, so that each copy drives four multipliers and 88 sum bits, and it is proved equal to release 1.2's correlator built at 12 lanes. Setup, hold in every mode, hold in scan capture and setup at 1.2 times the capacitance keep release 2.0's floors, as the table below shows; to hold them, the test modes' hold is repaired again on extracted wires after routing.
 
+**Clock rates.** Release 3.0 is the current release, timed at 115 MHz. Its window constants hold for a core clock from 115 to 133.3 MHz (specification, section Clock range), and a 125 MHz speed grade of the same netlist is being prepared. The reference model, the case generator and the testbench take the core period: `model/make_cases.py --period-ns P` writes one set of cases per period into `tests/cases/core_<ps>ps/`, and the testbench reads the set that matches its `+period_ns` and fails if there is none. The set for 8.695 ns equals release 3.0's cases byte for byte, and the set for 8.000 ns sits beside it. Sign-off runs the testbench at 8.695 ns, and CI runs it at 8.000 ns as well. Release 3.0's routed layout timed at 8.000 ns is in run 23 (`runs/r23_125mhz.rst`): it meets setup as extracted by +0.042 ns and misses by 0.183 ns at 1.2 times the capacitance, in four classes of paths.
+
 **Release 2.0.** Release 2.0 (commit be9b608, run 19) added 22 clock gates to release 1.2's function at 8 lanes and cut core power at the workload from 56.785 to 40.855 mW; it rebuilds from its commit with `bash scripts/rebuild_release.sh be9b608 FOLDER`.
 
 The outline was derived from the RTL at its first freeze and stays fixed: 634,020 um2 of standard cells at synthesis and 1,668,499 um2 of macros fill 52% of an L of 2,233.98 um square less its 744.7 um notch, in a die of 2,906.40 um (8,447,161 um2).
@@ -86,7 +88,9 @@ bash scripts/ci.sh
 
 | Step | Runs |
 |---|---|
-| function | sign-off of the RTL and testbench, with the lock check, mutants and coverage |
+| function | sign-off of the RTL and testbench, with the lock check, mutants and coverage, at the limits' core period (8.695 ns) |
+| bench_other_period | the twelve testbench runs at 8.000 ns on the RTL, through sign-off's bench check on a configuration that `scripts/period_config.py` writes into `build/` |
+| case_generator | the case generator's deadline case at both periods against the committed sets, and its scenario check on points moved off their place |
 | place | the flow through placement |
 | base_fill | the base-layer fill of the placed chip against a copy without routing |
 | equivalence | the equivalence check of the placed netlist against the RTL |
