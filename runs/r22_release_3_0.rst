@@ -99,7 +99,7 @@ Sign-off figures unless marked as an own check or own timing. Release 2.0's are 
      - +0.010 ns
      - +0.127 ns (+0.084 ns at 1.0)
    * - worst lane path, slow: placed, routed, routed at 1.2 times the capacitance (own timing)
-     -
+     - not measured (the lane report came with release 3.0)
      - +0.813, +1.192, +1.000 ns
    * - every gate's enable at its clock pin, slow (own timing)
      - +1.658 ns
@@ -116,7 +116,7 @@ Sign-off figures unless marked as an own check or own timing. Release 2.0's are 
    * - current density at 1.25 times the workload (own check)
      - 30.9% (Metal1)
      - 29.2% (Metal1), 30.8% below the 60% cap
-   * - utilization over the L, placed and routed
+   * - utilization over the L, placed (CI floorplan check) and routed (own check)
      - 55.97% and 57.48%
      - 56.94% and 58.74%
    * - cells at synthesis, logic cells (sign-off), routed cell area
