@@ -64,6 +64,46 @@ The period moves each core path by 0.695 ns. The report port moves by twice that
 is two core periods, and the crossings move with their bound of one core period. The shift figures
 do not depend on the core period, and neither does hold.
 
+Run 22's figures gave an estimate for 8.000 ns, each slack less 0.695 ns. The measurement agrees with
+it within 0.011 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 22 suggests
+     - Measured at 8.000 ns
+     - Note
+   * - setup, as extracted
+     - about +0.05
+     - +0.042
+     - the same path (histogram_a charge read) is +0.737 at 8.695 ns in this timer, 0.011 ns under sign-off's +0.748
+   * - every path at +20%
+     - about -0.18
+     - -0.183
+     - run 22's +0.512 (nominal) minus 0.695; the path is ``dp_rst`` into the peak finder, not an SRAM read
+   * - SRAM read paths at +20%
+     - about -0.02
+     - -0.022
+     - histogram_a charge
+   * - lane paths at +20%
+     - about +0.30
+     - +0.305
+     - 
+   * - report port
+     - (not given)
+     - +5.147
+     - moves by 1.390 ns, twice the period change
+   * - crossings, rst_n, irq
+     - (not given)
+     - +1.875 worst (irq)
+     - move by 0.695 ns with the crossing bound
+
+The estimate took sign-off's +0.748 ns, and this timer reads the same path 0.011 ns lower on the same
+parasitics. At 1.2 times the capacitance the worst path is the ``dp_rst`` clear into the peak finder,
+as it was at 8.695 ns, and four classes fail instead of one. The report port moves by twice the period
+change, since ``report_clk`` is two core periods.
+
 Cause
 -----
 
@@ -155,6 +195,571 @@ The stage's 29 pins at or over limits are 17 slew and 12 capacitance checks on 1
 ring: the output pads into the 10 pF board load (library limits of 1.2 ns and 2.095 or 2.628 pF), and
 the board side of the core_clk and report_clk pads under the clock transition limit of 0.35 ns. No
 core cell is among them.
+
+Tables
+------
+
+Worst slack, total negative slack and failing endpoints per mode and corner at 8.000 ns, on sign-off's
+parasitics as extracted (``report_slack.py``, slack in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Failing
+     - Hold WNS
+     - Hold TNS
+     - Failing
+   * - func
+     - slow_1p08V_125C
+     - +0.042
+     - 0.000
+     - 0
+     - +0.295
+     - 0.000
+     - 0
+   * - func
+     - typ_1p20V_25C
+     - +2.383
+     - 0.000
+     - 0
+     - +0.175
+     - 0.000
+     - 0
+   * - func
+     - fast_1p32V_m40C
+     - +3.183
+     - 0.000
+     - 0
+     - +0.084
+     - 0.000
+     - 0
+   * - shift
+     - slow_1p08V_125C
+     - +9.927
+     - 0.000
+     - 0
+     - +0.294
+     - 0.000
+     - 0
+   * - shift
+     - typ_1p20V_25C
+     - +13.647
+     - 0.000
+     - 0
+     - +0.175
+     - 0.000
+     - 0
+   * - shift
+     - fast_1p32V_m40C
+     - +15.566
+     - 0.000
+     - 0
+     - +0.084
+     - 0.000
+     - 0
+
+The same with every capacitance 1.2 times larger:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Failing
+     - Hold WNS
+     - Hold TNS
+     - Failing
+   * - func
+     - slow_1p08V_125C
+     - -0.183
+     - -0.627
+     - 6
+     - +0.306
+     - 0.000
+     - 0
+   * - func
+     - typ_1p20V_25C
+     - +2.412
+     - 0.000
+     - 0
+     - +0.181
+     - 0.000
+     - 0
+   * - func
+     - fast_1p32V_m40C
+     - +3.200
+     - 0.000
+     - 0
+     - +0.127
+     - 0.000
+     - 0
+   * - shift
+     - slow_1p08V_125C
+     - +9.568
+     - 0.000
+     - 0
+     - +0.376
+     - 0.000
+     - 0
+   * - shift
+     - typ_1p20V_25C
+     - +13.435
+     - 0.000
+     - 0
+     - +0.217
+     - 0.000
+     - 0
+   * - shift
+     - fast_1p32V_m40C
+     - +15.438
+     - 0.000
+     - 0
+     - +0.127
+     - 0.000
+     - 0
+
+The shift constraints do not take the core period, so the shift rows equal release 3.0's.
+
+The 20 worst paths at 8.000 ns, func, slow corner, as extracted (``timing_classes.py``). Cells count
+the launching register or macro, and skew is the launch latency less the capture latency less the
+reconvergence credit. All names are under ``u_core.u_``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Slack
+     - Start
+     - End
+     - Cells
+     - Skew
+     - Largest contributions
+   * - 1
+     - +0.042
+     - histogram_a.u_charge.u_macro
+     - histogram_a.u_charge.rdata[16]
+     - 3
+     - +0.027
+     - macro 7.00; buf_2 0.16; buf_8 0.15
+   * - 2
+     - +0.128
+     - front_end_b.u_ring.g_macro[1].u_ring.u_macro
+     - ...g_macro[1].u_ring.rdata[49]
+     - 2
+     - +0.234
+     - macro 6.80; buf_2 0.21
+   * - 3
+     - +0.131
+     - histogram_c.u_charge.u_macro
+     - histogram_c.u_charge.rdata[17]
+     - 2
+     - +0.178
+     - macro 6.97; buf_2 0.14
+   * - 4
+     - +0.132
+     - histogram_c.u_charge.u_macro
+     - histogram_c.u_charge.rdata[16]
+     - 2
+     - +0.177
+     - macro 6.98; buf_1 0.13
+   * - 5
+     - +0.132
+     - histogram_a.u_charge.u_macro
+     - histogram_a.u_charge.rdata[11]
+     - 4
+     - +0.069
+     - macro 6.99; buf_8 0.14; inv_8 0.04
+   * - 6
+     - +0.137
+     - histogram_c.u_charge.u_macro
+     - histogram_c.u_charge.rdata[19]
+     - 2
+     - +0.177
+     - macro 6.97; buf_2 0.13
+   * - 7
+     - +0.138
+     - front_end_b.u_ring.g_macro[0].u_ring.u_macro
+     - ...g_macro[0].u_ring.rdata[52]
+     - 2
+     - +0.246
+     - macro 6.79; buf_2 0.21
+   * - 8
+     - +0.148
+     - front_end_b.u_ring.g_macro[1].u_ring.u_macro
+     - ...g_macro[1].u_ring.rdata[50]
+     - 2
+     - +0.234
+     - macro 6.80; buf_2 0.20
+   * - 9
+     - +0.148
+     - histogram_c.u_charge.u_macro
+     - histogram_c.u_charge.rdata[18]
+     - 2
+     - +0.159
+     - macro 6.98; buf_2 0.14
+   * - 10
+     - +0.151
+     - histogram_c.u_charge.u_macro
+     - histogram_c.u_charge.rdata[20]
+     - 2
+     - +0.159
+     - macro 6.97; buf_2 0.14
+   * - 11
+     - +0.172
+     - front_end_b.u_ring.g_macro[0].u_ring.u_macro
+     - ...g_macro[0].u_ring.rdata[48]
+     - 2
+     - +0.287
+     - macro 6.80; buf_8 0.14
+   * - 12
+     - +0.175
+     - front_end_b.u_ring.g_macro[0].u_ring.u_macro
+     - ...g_macro[0].u_ring.rdata[49]
+     - 2
+     - +0.287
+     - macro 6.80; buf_8 0.14
+   * - 13
+     - +0.177
+     - front_end_b.u_ring.g_macro[1].u_ring.u_macro
+     - ...g_macro[1].u_ring.rdata[38]
+     - 2
+     - +0.235
+     - macro 6.80; buf_4 0.19
+   * - 14
+     - +0.178
+     - front_end_b.u_ring.g_macro[0].u_ring.u_macro
+     - ...g_macro[0].u_ring.rdata[53]
+     - 2
+     - +0.287
+     - macro 6.83; buf_1 0.12
+   * - 15
+     - +0.178
+     - front_end_c.u_ring.g_macro[0].u_ring.u_macro
+     - ...g_macro[0].u_ring.rdata[33]
+     - 3
+     - +0.145
+     - macro 6.85; inv_8 0.10; inv_8 0.08
+   * - 16
+     - +0.181
+     - front_end_b.u_ring.g_macro[1].u_ring.u_macro
+     - ...g_macro[1].u_ring.rdata[34]
+     - 2
+     - +0.235
+     - macro 6.85; buf_8 0.14
+   * - 17
+     - +0.181
+     - front_end_b.u_ring.g_macro[1].u_ring.u_macro
+     - ...g_macro[1].u_ring.rdata[33]
+     - 2
+     - +0.235
+     - macro 6.85; buf_8 0.15
+   * - 18
+     - +0.182
+     - front_end_b.u_ring.g_macro[1].u_ring.u_macro
+     - ...g_macro[1].u_ring.rdata[51]
+     - 2
+     - +0.234
+     - macro 6.80; buf_2 0.18
+   * - 19
+     - +0.184
+     - front_end_b.u_ring.g_macro[0].u_ring.u_macro
+     - ...g_macro[0].u_ring.rdata[33]
+     - 3
+     - +0.230
+     - macro 6.81; inv_4 0.09; inv_4 0.08
+   * - 20
+     - +0.186
+     - front_end_b.u_ring.g_macro[1].u_ring.u_macro
+     - ...g_macro[1].u_ring.rdata[22]
+     - 2
+     - +0.236
+     - macro 6.81; buf_8 0.16
+
+Each of them also pays 0.26 ns of clock uncertainty and 0.32 to 0.35 ns of library setup. At 1.2 times
+the capacitance the ``dp_rst`` paths and the two logic paths of the classes above move ahead of the SRAM
+reads, because their delay is mostly wire-loaded gates.
+
+SRAM read paths (``report_sram_paths.py``): the clock arrival at the macro and at its first capture
+register, the macro's lead, and the worst read path's slack, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock
+     - Capture
+     - Lead
+     - x1.0
+     - x1.2
+   * - front_end_a g_macro[0]
+     - 2.572
+     - 2.609
+     - +0.037
+     - +0.226
+     - +0.176
+   * - front_end_a g_macro[1]
+     - 2.568
+     - 2.609
+     - +0.041
+     - +0.244
+     - +0.197
+   * - front_end_b g_macro[0]
+     - 2.673
+     - 2.560
+     - -0.113
+     - +0.138
+     - +0.083
+   * - front_end_b g_macro[1]
+     - 2.674
+     - 2.615
+     - -0.059
+     - +0.128
+     - +0.073
+   * - front_end_c g_macro[0]
+     - 2.637
+     - 2.618
+     - -0.019
+     - +0.178
+     - +0.133
+   * - front_end_c g_macro[1]
+     - 2.640
+     - 2.629
+     - -0.011
+     - +0.259
+     - +0.231
+   * - histogram_a u_charge
+     - 2.630
+     - 2.602
+     - -0.028
+     - +0.042
+     - -0.022
+   * - histogram_a u_count
+     - 2.614
+     - 2.640
+     - +0.026
+     - +0.253
+     - +0.170
+   * - histogram_b u_charge
+     - 2.597
+     - 2.579
+     - -0.018
+     - +0.237
+     - +0.199
+   * - histogram_b u_count
+     - 2.596
+     - 2.579
+     - -0.017
+     - +0.306
+     - +0.246
+   * - histogram_c u_charge
+     - 2.625
+     - 2.626
+     - +0.001
+     - +0.131
+     - +0.089
+   * - histogram_c u_count
+     - 2.635
+     - 2.632
+     - -0.003
+     - +0.295
+     - +0.253
+   * - pulse_queue u_store
+     - 2.627
+     - 2.582
+     - -0.045
+     - +0.756
+     - +0.593
+
+The report port and the bounded crossings, all passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Endpoints
+     - x1.0
+     - x1.2
+     - Nominal x1.0
+     - Worst path at 8.000 ns
+   * - report_data against report_clk
+     - 8
+     - +5.147
+     - +4.886
+     - +6.537
+     - event_report.shift[62] to report_data[6]
+   * - report_valid against report_clk
+     - 1
+     - +5.724
+     - +5.666
+     - +7.114
+     - event_report.report_valid to report_valid
+   * - adc_clk to core_clk
+     - 105
+     - +5.216
+     - +4.941
+     - +5.911
+     - front_end_b.u_fifo.storage[0][6] to u_fifo.x[6]
+   * - core_clk to adc_clk
+     - 67
+     - +6.061
+     - +5.862
+     - +6.756
+     - front_end_b.u_fifo.x[6] to storage[4][6]/SCD
+   * - spi_sclk to core_clk
+     - 54
+     - +6.793
+     - +6.706
+     - +7.488
+     - spi_target.spi_miso to histogram_b.c_type/SCD
+   * - core_clk to spi_sclk
+     - 55
+     - +6.857
+     - +6.820
+     - +7.552
+     - spi_bridge.read_data[31] to spi_target.spi_miso
+   * - rst_n
+     - 44
+     - +5.536
+     - +5.495
+     - +6.231
+     - rst_n to core_reset_sync.u_bypass.u_mux/A1
+   * - irq
+     - 1
+     - +1.875
+     - +1.709
+     - +2.570
+     - register_file.irq to irq
+
+The worst paths of two crossings end at a scan input, where the scan stitch links flops of two clocks.
+Those hops are timed in func under the crossing bound and pass by more than 5.8 ns.
+
+Slack by class on the placement estimate (ideal clocks), endpoints under +0.3 ns at 8.000 ns, for the
+trial placement and for the nominal placement timed at 8.000 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (start = end, from macro)
+     - Trial 8.000: endpoints, worst
+     - Nominal placement timed at 8.000: endpoints, worst
+   * - histogram_a SRAM reads
+     - 10, +0.056
+     - 14, +0.036
+   * - front_end_a SRAM reads
+     - 4, +0.160
+     - 18, +0.194
+   * - histogram_b SRAM reads
+     - 10, +0.233
+     - 12, +0.224
+   * - front_end_c SRAM reads
+     - 1, +0.239
+     - 7, +0.223
+   * - histogram_c SRAM reads
+     - 8, +0.251
+     - 11, +0.235
+   * - front_end_b SRAM reads
+     - 2, +0.259
+     - 21, +0.211
+   * - correlator to correlator (lanes)
+     - none under +0.3
+     - 7, +0.118
+   * - peak_finder to peak_finder
+     - none under +0.3
+     - 3, +0.181
+
+The 29 pins at or over limits in the test-mode repair's log, listed with ``report_check_types
+-max_slew -max_capacitance -max_fanout -violators`` on the stage's extraction and shift constraints
+(slew in ns, capacitance in pF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Check
+     - Value
+     - Limit
+     - Slack
+   * - u_pad_spi_miso.gen_16ma.u_io/pad
+     - slew
+     - 4.546
+     - 1.200
+     - -3.346
+   * - u_pad_irq.gen_16ma.u_io/pad
+     - slew
+     - 4.546
+     - 1.200
+     - -3.346
+   * - u_pad_report_clk.gen_30ma.u_io/pad
+     - slew
+     - 2.879
+     - 0.350
+     - -2.529
+   * - IO_BOND_u_pad_report_clk.gen_30ma.u_io/pad
+     - slew
+     - 2.879
+     - 0.350
+     - -2.529
+   * - report_clk (port)
+     - slew
+     - 2.159
+     - 0.350
+     - -1.809
+   * - u_pad_report_data_0 to _7.gen_30ma.u_io/pad (8 pins)
+     - slew
+     - 2.879
+     - 1.200
+     - -1.679
+   * - u_pad_report_valid.gen_30ma.u_io/pad
+     - slew
+     - 2.879
+     - 1.200
+     - -1.679
+   * - u_pad_core_clk.u_io/pad
+     - slew
+     - 1.948
+     - 0.350
+     - -1.598
+   * - IO_BOND_u_pad_core_clk.u_io/pad
+     - slew
+     - 1.461
+     - 0.350
+     - -1.111
+   * - core_clk (port)
+     - slew
+     - 1.461
+     - 0.350
+     - -1.111
+   * - u_pad_spi_miso.gen_16ma.u_io/pad
+     - capacitance
+     - 11.622 pF
+     - 2.095 pF
+     - -9.527
+   * - u_pad_irq.gen_16ma.u_io/pad
+     - capacitance
+     - 11.621 pF
+     - 2.095 pF
+     - -9.526
+   * - u_pad_report_data_0 to _7.gen_30ma.u_io/pad (8 pins)
+     - capacitance
+     - 11.621 to 11.622 pF
+     - 2.628 pF
+     - -8.993 to -8.994
+   * - u_pad_report_valid.gen_30ma.u_io/pad
+     - capacitance
+     - 11.622 pF
+     - 2.628 pF
+     - -8.994
+   * - u_pad_report_clk.gen_30ma.u_io/pad
+     - capacitance
+     - 11.621 pF
+     - 2.628 pF
+     - -8.993
 
 Not checked
 -----------
