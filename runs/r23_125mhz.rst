@@ -196,6 +196,73 @@ ring: the output pads into the 10 pF board load (library limits of 1.2 ns and 2.
 the board side of the core_clk and report_clk pads under the clock transition limit of 0.35 ns. No
 core cell is among them.
 
+Function at both rates
+----------------------
+
+The reference model and the case generator now take the core period, and the testbench reads the case
+set of its ``+period_ns``. ``python3 model/make_cases.py --period-ns 8.695`` wrote the twelve files of
+release 3.0's cases again byte for byte (compared with ``git show 7798589:tests/cases/NAME``), and
+``--period-ns 8.0`` wrote the second set, about 2.5 minutes each. At both periods every deadline and burst
+pulse met the fate that its scenario was written for. The generator's check was seen to fail on a pulse
+moved off its point (``--move deadline.late=1000`` at 8.695 ns: "B, past D_KEEP at its turn ... is
+unmatched, not late"; ``--move deadline.kept=-1000`` at 8.000 ns: "... is late").
+
+Sign-off's function checks ran at 8.000 ns on a configuration written by ``scripts/period_config.py 8.0``
+into ``build/``, and on release 3.0's two netlists (``--layout`` on run 22's results) at both periods::
+
+    signoff run build/period_8000ps/pdl_chip.toml --only bench,mutants,coverage -j 7
+    signoff run build/period_8000ps_rel30/pdl_chip.toml --only gatesim -j 5
+    signoff run build/period_8695ps_rel30/pdl_chip.toml --only gatesim -j 5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 8.695 ns
+     - 8.000 ns
+   * - bench on the RTL, twelve runs
+     - 17 of 17 items
+     - 17 of 17 items
+   * - gate simulation of release 3.0's synthesis and final netlists, four starts each
+     - 24 of 24 items
+     - 24 of 24 items
+   * - cycles per search at the workload
+     - 2,756.4
+     - 2,756.6
+   * - searches per second
+     - 41,721
+     - 45,346
+   * - matched pairs per second
+     - 36,034
+     - 41,403
+   * - workload drops, as late and at a full queue (model of the case)
+     - 5 and 0
+     - 3 and 0
+   * - deadline case drops per channel A, B, C, late and full (checked by the bench)
+     - 5/1, 6/1, 5/1
+     - 5/1, 6/1, 5/1
+   * - mutants caught, all and control
+     - 27 of 30, 16 of 20 (run 22)
+     - 28 of 30, 16 of 20
+   * - coverage, lines and branches
+     - 99.52%, 96.56% (run 22)
+     - 99.36%, 95.95%
+
+The 8.695 ns column of the bench and gate rows is from the same commands at that period; its mutants and
+coverage are those of run 22 and of the sign-off of this commit. At 8.000 ns mutant 8 (a Gray pointer
+bit of the ADC FIFO) is caught as well, and the survivors are 7, 19, 97, 99, 103 and 109, each already
+argued in the testbench notes. The drops by reason in the workload come from the model's run of the case.
+The workload's case is a table of pulses, against which the bench checks DETECTED and the sum of the
+outcome counters but not each drop count. The deadline case compares every counter with the model.
+
+The soft reset that cuts a record in ``resets`` failed at 8.000 ns with the bench of release 3.0 ("the
+soft reset did not cut the record in progress (0 bytes before report_valid fell)"), because the record to
+cut started 12 cycles ahead of its predicted time and had ended before the write. At 8.695 ns the same
+write landed in byte 7, the last that the check accepts. The write now holds its last SPI edge until two
+bytes of the record have arrived, and lands 5 bytes in at both periods (testbench notes, section Changes
+since release 3.0). The ``rst_n`` cut of the same run keeps the prediction and lands 6 and 2 bytes in.
+
 Tables
 ------
 
