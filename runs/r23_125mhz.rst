@@ -243,16 +243,18 @@ into ``build/``, and on release 3.0's two netlists (``--layout`` on run 22's res
      - 5/1, 6/1, 5/1
      - 5/1, 6/1, 5/1
    * - mutants caught, all and control
-     - 27 of 30, 16 of 20 (run 22)
+     - 28 of 30, 16 of 20 (27 of 30 in run 22)
      - 28 of 30, 16 of 20
    * - coverage, lines and branches
-     - 99.52%, 96.56% (run 22)
+     - 99.52%, 96.56%
      - 99.36%, 95.95%
 
-The 8.695 ns column of the bench and gate rows is from the same commands at that period; its mutants and
-coverage are those of run 22 and of the sign-off of this commit. At 8.000 ns mutant 8 (a Gray pointer
-bit of the ADC FIFO) is caught as well, and the survivors are 7, 19, 97, 99, 103 and 109, each already
-argued in the testbench notes. The drops by reason in the workload come from the model's run of the case.
+The 8.695 ns column's gate row is from the same command at that period, and its bench, mutant and
+coverage rows are from ``make signoff`` on a clean clone of commit 97a4958, which gave SIGNOFF PASS with the
+eleven own checks passing and a GDS equal to release 3.0's (``a443a42e...``). At both periods mutant 8 (a
+Gray pointer bit of the ADC FIFO) is now caught, by the ``resets`` run from a random start, and the
+survivors are 7, 19, 97, 99, 103 and 109, each already argued in the testbench notes. The argument for
+mutant 8 did not hold, and its row has left the pending list. The drops by reason in the workload come from the model's run of the case.
 The workload's case is a table of pulses, against which the bench checks DETECTED and the sum of the
 outcome counters but not each drop count. The deadline case compares every counter with the model.
 
