@@ -185,7 +185,7 @@ the buffers serve those endpoints, 1,446 serve endpoints that met the margin by 
 router's hold repair pads narrowly met ends by default. None of the 1,635 is on a functional path
 that fails at 8.000 ns: the worst setup slack through any of them is +0.963 ns, on an ADC pin.
 
-The stage's commands with that padding turned off (``tools/``), run on a copy of the routed database
+The stage's commands with that padding turned off (the option is named in the tools notes), run on a copy of the routed database
 in a folder of its own, inserted 27 buffers in two rounds and left +0.100 ns of hold in shift at the
 fast corner, against +0.107 ns for release 3.0 on the same extraction. Functional setup at 8.000 ns
 was +0.079 ns on both (flow extraction). The proposal writes the stage's extraction and times the
