@@ -574,11 +574,13 @@ With one word (4 samples) of margin::
 
 At 12 lanes the maximum is at ``g = 0``, where the term is
 ``N_WIN + FEED_LEAD = 27 + 8``, so ``D_START`` is 39 samples (0.39 us after
-``t0``). From 14 lanes up the search reads faster than the writer and the
+``t0``) at 115 MHz and at 125 MHz alike, since every later group's term is
+smaller at either rate (``16g * r`` is at least ``12g``). From 14 lanes up the search reads faster than the writer and the
 maximum moves to the last group. An entry becomes eligible when the sweep next
 visits it, which can add up to about 19 cycles, and the queue read and window
 fill follow. A search on an idle correlator therefore starts some 65 samples
-after ``t0``.
+after ``t0`` at 115 MHz, and a few samples fewer at 125 MHz, where the same
+cycles span fewer samples.
 
 Deadline
 --------
