@@ -265,6 +265,23 @@ write landed in byte 7, the last that the check accepts. The write now holds its
 bytes of the record have arrived, and lands 5 bytes in at both periods (testbench notes, section Changes
 since release 3.0). The ``rst_n`` cut of the same run keeps the prediction and lands 6 and 2 bytes in.
 
+Sign-off and CI
+---------------
+
+The layout did not change. A clean clone of 97a4958, with an empty build folder and the lock beside it, ran
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` and gave the same DEF and GDS as release 3.0
+(``6_final.gds`` a443a42e...) and::
+
+    PASS  mutants      2 of 2 items passed, 1828 s
+    PASS  lvs          28 of 28 items passed, 2710 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS pdl_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    11 passed, 0 failed                      (own checks)
+
+No figure of ``runs/signoff.csv`` moved, so the record was written back unchanged. ``.ci/run`` on a clean
+clone of dbc91ab with an empty HOME passed its thirteen steps in 23 minutes, the function step in 772 s, the
+testbench at 8.000 ns in 272 s, the case generator's tests in 16 s and the gate proofs in 163 s.
+
 Tables
 ------
 
