@@ -29,7 +29,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL_SOURCES := rtl/pdl_pkg.sv $(filter-out rtl/pdl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/$(DESIGN).func.sdc
 
-# the functional constraints take a faster grade's core period from here; empty is the nominal one
+# the functional constraints take another grade's core period from here; empty is the nominal one
 CORE_PERIOD_NS ?=
 
 # scan flops come in by swap after synthesis, and the pads only as instantiated

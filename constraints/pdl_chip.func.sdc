@@ -1,6 +1,6 @@
-set core_period 8.695
+set core_period 8.0
 
-# a faster grade is timed and built with CORE_PERIOD_NS; sign-off reads the nominal period
+# release 3.0's 115 MHz (8.695 ns) is timed and built with CORE_PERIOD_NS; sign-off reads the nominal period
 if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
   set core_period $::env(CORE_PERIOD_NS)
 }

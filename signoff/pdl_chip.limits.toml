@@ -1,4 +1,4 @@
-# pdl_chip: the specification's limits for the whole chip
+# pdl_chip: the specification's limits for the whole chip, at the 125 MHz grade
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -31,7 +31,7 @@ role = "fast"
 
 [timing]
 # crossings and asynchronous pins settle within one core period
-max_delay_ns = 8.695
+max_delay_ns = 8.0
 
 # clocks
 [[timing.clock]]
@@ -41,7 +41,7 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 8.695
+period_ns = 8.0
 
 [[timing.clock]]
 name = "core_clk"
@@ -51,7 +51,7 @@ period_ns = 40.0
 [[timing.clock]]
 name = ["report_div_clk", "report_clk"]
 modes = ["func"]
-period_ns = 17.39
+period_ns = 16.0
 
 [[timing.clock]]
 name = ["report_div_clk", "report_clk"]
@@ -121,7 +121,7 @@ max = 16
 
 [[goal]]
 figure = "searches_per_second"
-value = "115000000 / bench_search_cycles"
+value = "125000000 / bench_search_cycles"
 
 # outline frozen at RTL freeze: 634,020 um2 of cells at synthesis and 1,668,499 um2 of macros at 52%
 # utilization of the L give a core width of 2,233.98 um and a square die of 2,906.40 um

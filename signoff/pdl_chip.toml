@@ -7,7 +7,7 @@ synth = "build/pdl_chip/1_synth.v"
 odb = "build/pdl_chip/6_final.odb"
 gds = "build/pdl_chip/6_final.gds"
 
-# release 3.0: the 12-lane grade of the requirements, at 40,000 searches per second or more
+# release 4.0: the 12-lane grade at 125 MHz, at 45,000 searches per second or more
 [[goal]]
 figure = "lanes_built"
 value = "bench_lanes"
@@ -16,16 +16,16 @@ max = 12
 
 [[goal]]
 figure = "search_rate"
-value = "115000000 / bench_search_cycles"
-min = 40000
+value = "125000000 / bench_search_cycles"
+min = 45000
 
-# energy per search at the workload, typical corner, no higher than release 2.0's 40.855 mW over
-# 28,076 searches per second (1.455 uJ); core power is the total less the pads
+# energy per search at the workload, typical corner, no higher than release 3.0's 1.042 uJ plus 5% for
+# the grade's sizing (1.094 uJ); core power is the total less the pads
 [[goal]]
 figure = "core_power_mw"
 value = "power_mw - pad_power_mw"
 
 [[goal]]
 figure = "energy_per_search_uj"
-value = "(power_mw - pad_power_mw) * bench_search_cycles / 115000"
-max = 1.455
+value = "(power_mw - pad_power_mw) * bench_search_cycles / 125000"
+max = 1.094
