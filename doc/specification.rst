@@ -890,17 +890,22 @@ Macros
 ------
 
 The twelve large macros form an L along the west and south edges of the core,
-and every macro has a 40 um halo. Orientations are R0 and MX only, because the
-signal pins are on Metal2 at the bottom edge.
+and every macro has a 40 um halo, except on the pin edge of a histogram macro,
+where it is 10 um. Orientations are R0 and MX only, because the signal pins are
+on Metal2 at the bottom edge.
 
 * The west arm holds the three ring-buffer pairs. Each pair is two macros whose
   pin edges face a 100 um logic channel. Channel B's pair is at the top, nearest
   its north pads. Channel A's pair is at the height of channel A's pads with its
   channel opening onto them. Channel C's pair is lowest.
 * The south row holds two histogram pairs, each a 512x32 macro below with its
-  pins up facing a 512x16 macro above with its pins down. The gaps between them,
-  at least 80 um (two halos), line up with the channel C and report pads and
-  hold their capture and launch registers.
+  pins up facing a 512x16 macro above with its pins down. The 80 um channel
+  between the pins keeps 60 um of rows and holds the pair's whole update stage
+  (read-data registers, forward select, the adds, ``d_charge``, ``d_count`` and
+  the forwarding registers) in an exclusive placement region with the macros'
+  tie cells, since the 512x32 macro's read pins span 647 um. The gaps between
+  pairs, at least 80 um (two halos), line up with the channel C and report pads
+  and hold their capture and launch registers.
 * The third histogram pair stands in the east arm just above the east end of the
   row. Three 512x32 macros in the row would take 2,056.5 um and leave gaps under
   the 80 um that global routing needs between SRAMs on this kit.
@@ -1166,7 +1171,10 @@ Budgets
      - Budget
      - Measured by
    * - utilization
-     - 52% of the L at the outline freeze
+     - 52% of the L at the outline freeze; placed 47% to 58%, routed 47% to
+       62%. The placed ceiling is 58% because the outline stays frozen at the
+       8-lane synthesis while the 12 lanes and the 125 MHz grade's sizing add
+       cells.
      - project script over the L
    * - static IR drop
      - 2% per rail at 1.25 times the workload power, so 1.6% at the workload

@@ -125,8 +125,40 @@ foreach layer_name $notch_blocked_layers {
   odb::dbObstruction_create $block $layer {*}$notch_area
 }
 
-# rows under the macros and their halos
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# rows under the macros and their halos, which are narrow on the pin side
+proc remove_rows_within {x0 y0 x1 y1} {
+  set site_step [expr {round($::site_width * $::dbu)}]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $row_x) / $site_step}]
+    if {$left_sites >= $::row_min_sites} {
+      odb::dbRow_create $::block ${name}_w $site $row_x $row_y $orient HORIZONTAL $left_sites $site_step
+    }
+    set right_x [expr {$row_x + (($x1 - $row_x + $site_step - 1) / $site_step) * $site_step}]
+    set right_sites [expr {($row_end - $right_x) / $site_step}]
+    if {$right_sites >= $::row_min_sites} {
+      odb::dbRow_create $::block ${name}_e $site $right_x $row_y $orient HORIZONTAL $right_sites $site_step
+    }
+  }
+}
+
+set row_min_sites 10
+foreach inst $macros {
+  set box [$inst getBBox]
+  lassign [lmap value [die_halo $inst] {expr {round($value * $dbu)}}] left bottom right top
+  remove_rows_within [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+    [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]
+}
 
 source flow/scan_swap.tcl
 

@@ -1,12 +1,18 @@
-# macros sit on the routing grid, with a halo that keeps cells and repair buffers off their edges
-proc place_macro_at {inst x y orient} {
+# macros sit on the routing grid, with a halo that keeps cells and repair buffers off their edges;
+# the signal pins lie on the bottom edge, so R0 faces them down and MX up
+proc place_macro_at {inst x y orient {pin_halo ""}} {
   set x [snap_down $x 0.48]
   set y [snap_down $y 0.42]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus FIRM
-  set halo [expr {round($::macro_halo * $::dbu)}]
-  odb::dbBox_create $inst $halo $halo $halo $halo
+  set halo $::macro_halo
+  set pin_halo [expr {$pin_halo eq "" ? $::macro_halo : $pin_halo}]
+  if {$orient eq "R0"} {
+    set_die_halo $inst [list $halo $pin_halo $halo $halo]
+  } else {
+    set_die_halo $inst [list $halo $halo $halo $pin_halo]
+  }
   lappend ::report_lines "macro [$inst getName] [[$inst getMaster] getName] $orient [format %.3f $x] [format %.3f $y]"
 }
 
@@ -32,9 +38,9 @@ proc place_histogram_pair {channel x y} {
   set upper [find_macro $upper_pattern]
   lassign [macro_size $lower] lower_width lower_height
   lassign [macro_size $upper] upper_width upper_height
-  place_macro_at $lower $x $y MX
+  place_macro_at $lower $x $y MX $::histogram_pin_halo
   set upper_x [expr {$x + ($lower_width - $upper_width) / 2.0}]
-  place_macro_at $upper $upper_x [expr {$y + $lower_height + $::histogram_channel}] R0
+  place_macro_at $upper $upper_x [expr {$y + $lower_height + $::histogram_channel}] R0 $::histogram_pin_halo
 }
 
 set row_x {}

@@ -22,13 +22,21 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pit
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# macro grid
-# the SRAM supplies are upright Metal4 pins, which Metal5 stripes cross and lift to the TopMetal1 straps
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_*} -halo $macro_halo -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
-  -offset $macro_strap_offset
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+# macro grids
+# the SRAM supplies are upright Metal4 pins, which Metal5 stripes cross and lift to the TopMetal1 straps.
+# The grids' halos end where the rows begin: the histogram macros' rows come up to their pin edges,
+# which R0 faces down and MX up; unlike the instance's halo, a grid's halo is in the die's frame
+set sram_grids [list \
+  sram {RM_IHPSG13_1P_*} {R0 MX} $macro_halo \
+  histogram_pins_down {RM_IHPSG13_2P_*} R0 [list $macro_halo $histogram_pin_halo $macro_halo $macro_halo] \
+  histogram_pins_up {RM_IHPSG13_2P_*} MX [list $macro_halo $macro_halo $macro_halo $histogram_pin_halo]]
+foreach {grid cells orient halo} $sram_grids {
+  define_pdn_grid -name $grid -macro -cells $cells -orient $orient -halo $halo -grid_over_boundary
+  add_pdn_stripe -grid $grid -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset $macro_strap_offset
+  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+}
 
 pdngen
 

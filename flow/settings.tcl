@@ -20,6 +20,31 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# A macro's halo is held in its own frame, and the placer turns it with the macro: a mirrored
+# macro's bottom entry stands on its top in the die. These two take and give it in the die's frame,
+# as {left bottom right top} in microns.
+proc halo_to_own_frame {orient left bottom right top} {
+  switch -- $orient {
+    R0 - N { return [list $left $bottom $right $top] }
+    MX - FS { return [list $left $top $right $bottom] }
+    MY - FN { return [list $right $bottom $left $top] }
+    R180 - S { return [list $right $top $left $bottom] }
+    default { error "no halo rule for orientation $orient" }
+  }
+}
+
+proc set_die_halo {inst halo} {
+  set own [halo_to_own_frame [$inst getOrient] {*}$halo]
+  odb::dbBox_create $inst {*}[lmap value $own {expr {round($value * $::dbu)}}]
+}
+
+proc die_halo {inst} {
+  set box [$inst getHalo]
+  set own [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::dbu)}}]
+  # each of the four turns is its own inverse
+  return [halo_to_own_frame [$inst getOrient] {*}$own]
+}
+
 # the notch is the hard blockage in the core's northeast corner
 proc notch_box {block} {
   set core [$block getCoreArea]
@@ -64,7 +89,11 @@ set track_pitches {
 }
 
 # macros
+# a histogram macro's halo is narrow along its pin edge, so that the pair's update stage stands in the
+# channel between the pins; the ring-buffer channels keep full halos, since cells there crowded the
+# global routes at the channels' mouths
 set macro_halo 40.0
+set histogram_pin_halo 10.0
 set ring_channel 100.0
 set west_corridor 20.0
 set histogram_channel 80.0
@@ -169,3 +198,4 @@ set spare_island_rows {
 set routing_layers Metal2-Metal5
 set place_density 0.60
 set setup_margin 0.05
+

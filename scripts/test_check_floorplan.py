@@ -40,6 +40,13 @@ def test_clean_chains_pass():
     assert "PASS scan/ports" in result.stdout
 
 
+def test_delay_cell_in_chain_passes():
+    # the placement's repair may put a hold delay cell on a scan connection; the trace goes through it
+    result = run("scan_delay.def", "scan")
+    assert result.returncode == 0, result.stdout
+    assert "PASS scan/ports" in result.stdout
+
+
 def test_pending_row_opens_failure(tmp_path):
     pending = tmp_path / "pending"
     pending.write_text("check_floorplan.notch  the notch is not kept clear yet\n")
