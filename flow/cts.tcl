@@ -89,7 +89,11 @@ foreach corner {slow fast} {
 # whose hold was seen to fail at sign-off with smaller margins
 set hold_margin 0.1
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set stems [shared_stems $block]
+puts $report "shared_stem_nets [llength $stems]"
+hold_stems $stems 1
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+hold_stems $stems 0
 detailed_placement
 check_placement
 

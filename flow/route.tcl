@@ -71,7 +71,10 @@ set cap_margin 20
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set stems [shared_stems $block]
+hold_stems $stems 1
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+hold_stems $stems 0
 detailed_placement
 global_route -end_incremental
 
@@ -281,7 +284,10 @@ if {$changed_macros} {
 # capacitance and the fast corner with 12 % less, so both repairs keep a margin
 set routed_setup_margin 0.1
 set routed_hold_margin 0.05
+set stems [shared_stems $block]
+hold_stems $stems 1
 source $::env(ROUTE_HOOK)
+hold_stems $stems 0
 
 puts $report "antenna_nets [check_antennas -report_file $reports/5_route_antenna.rpt]"
 

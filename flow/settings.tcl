@@ -199,3 +199,65 @@ set routing_layers Metal2-Metal5
 set place_density 0.60
 set setup_margin 0.05
 
+# shared stems
+# hold repair pads the branch that needs it, never a stem that paths without a hold need share: the
+# inner nets of a register's buffer tree with this many loads or more (the datapath clear dp_rst reaches
+# every unit) are held while hold is repaired
+set stem_loads 32
+
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+# the nets of a buffer tree that drive a repeater of it, and the count of its other loads
+proc repeater_tree {net} {
+  set inner {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_repeater $inst]} {
+      incr loads
+      continue
+    }
+    if {[lindex $inner 0] ne $net} {
+      set inner [linsert $inner 0 $net]
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lassign [repeater_tree [$output getNet]] nets count
+        lappend inner {*}$nets
+        incr loads $count
+      }
+    }
+  }
+  return [list $inner $loads]
+}
+
+proc shared_stems {block} {
+  set stems {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [repeater_tree $net] inner loads
+      if {$loads >= $::stem_loads} {
+        lappend stems {*}$inner
+      }
+    }
+  }
+  return $stems
+}
+
+proc hold_stems {stems held} {
+  foreach net $stems {
+    $net setDoNotTouch $held
+  }
+}
