@@ -46,11 +46,15 @@ route_test: $(RESULTS)/5_route_test.odb
 
 $(RESULTS)/5_route_test.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(THREADS)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
 $(RESULTS)/5_route_test.sha256: $(RESULTS)/5_route.odb constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).capture.sdc \
-    flow/settings.tcl flow/route_test.tcl $(ROUTE_TEST_HOOK) $(ROUTE_LAYERS_HOOK) FORCE
+    $(SDC_FILE) flow/settings.tcl flow/route_test.tcl flow/route_test_setup.tcl $(ROUTE_TEST_HOOK) $(ROUTE_LAYERS_HOOK) FORCE
 	$(content_stamp)
 
+# the test-mode repair, then functional setup on its extraction, which fails the stage when negative
 $(RESULTS)/5_route_test.odb $(RESULTS)/5_route_test.def &: $(RESULTS)/5_route_test.sha256
 	$(call run_stage,$(run_layout) flow/route_test.tcl,$(RESULTS)/5_route_test.odb $(RESULTS)/5_route_test.def)
+	@echo "5_route_test_setup: log in $(LOGS)/5_route_test_setup.log"
+	@$(run_layout) flow/route_test_setup.tcl > $(LOGS)/5_route_test_setup.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/5_route_test_setup.log; rm -f $(RESULTS)/5_route_test.odb $(RESULTS)/5_route_test.def; exit 1; }
 
 finish: $(RESULTS)/6_final.odb $(RESULTS)/6_final.png
 
