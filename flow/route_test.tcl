@@ -29,10 +29,15 @@ proc worst_slack_ns {corner kind} {
 # which made the delay cells behind the pads look twice as slow, and the pin paths in shift came out
 # 0.24 ns below the figure that the test-mode stage had repaired to. This session reads only the test
 # modes' constraints, since functional clocks and pin budgets left beside them gave the test modes
-# setup paths of -17.6 ns. The margin keeps the fast corner above release 2.0's +0.075 ns in shift
-# once sign-off takes 12 % off the wire capacitance.
+# setup paths of -17.6 ns. Each mode's margin keeps the fast corner above release 2.0's floors once
+# sign-off takes 12 % off the wire capacitance, +0.075 ns in shift and +0.057 ns in capture. With only
+# the endpoints under the margin padded, 0.1 ns left +0.100 ns in both modes in this timing, which
+# sign-off's parasitics read as +0.084 ns in shift but +0.056 ns in capture (histogram_b's count macro
+# enable, release 4.0's first layout). Capture's margin is therefore 0.12 ns, which put in 63 buffers
+# and left +0.092 ns there; 0.15 ns in capture put in 1,041 for +0.106 ns, and 0.15 ns in shift too
+# another 954 that the shift floor does not need.
 set report [open $reports/5_route_test.rpt w]
-set routed_test_hold_margin 0.1
+set routed_test_hold_margins {shift 0.1 capture 0.12}
 source $::env(ROUTE_TEST_HOOK)
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
