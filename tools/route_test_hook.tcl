@@ -4,7 +4,7 @@
 # 1,635 buffers for 26 endpoints
 foreach mode {shift capture} {
   read_sdc constraints/$::env(DESIGN).$mode.sdc
-  repair_routed_timing -hold_margin $routed_test_hold_margin -hold_args {-hold_missed_only} \
+  repair_routed_timing -hold_margin [dict get $routed_test_hold_margins $mode] -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 }
 
