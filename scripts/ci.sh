@@ -5,57 +5,89 @@ cd "$(dirname "$0")/.."
 export PYTHONDONTWRITEBYTECODE=1
 config=signoff/pdl_chip.toml
 placed=build/pdl_chip/4_place.def
-passed=0
-failed=0
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
 
-mkdir -p build/ci
-verdicts=()
-
-# each step's output goes to the console and to build/ci/NAME.log; the summary at the end
-# repeats the verdict of every step and the last lines of any that failed
+# each step writes build/ci/NAME.log and a verdict line to build/ci/NAME.verdict; steps of one lane
+# run in order, and the lanes run side by side
 step() {
   local name=$1
   shift
-  echo "== $name: $*"
   local start=$SECONDS
-  if "$@" 2>&1 | tee "build/ci/$name.log"; [ "${PIPESTATUS[0]}" -eq 0 ]; then
-    passed=$((passed + 1))
-    verdicts+=("passed  $name ($((SECONDS - start)) s)")
-    echo "== $name passed in $((SECONDS - start)) s"
+  echo "== $name: $*" > "$logs/$name.log"
+  if "$@" >> "$logs/$name.log" 2>&1; then
+    echo "passed  $name ($((SECONDS - start)) s)" > "$logs/$name.verdict"
   else
-    failed=$((failed + 1))
-    verdicts+=("FAILED  $name ($((SECONDS - start)) s)")
-    echo "== $name FAILED in $((SECONDS - start)) s"
+    echo "FAILED  $name ($((SECONDS - start)) s)" > "$logs/$name.verdict"
   fi
+  echo "== $(cat "$logs/$name.verdict")"
 }
 
-step function signoff run "$config" --only lock,design,bench,mutants,coverage -j 8
+# the mutants dominate: eight jobs
+function_lane() {
+  step function signoff run "$config" --only lock,design,bench,mutants,coverage -j 8
+}
 
-# the twelve bench runs at the faster grade's period, which sign-off does not run
-other_period=8.0
-step bench_other_period bash -c "python3 scripts/period_config.py $other_period --out build/ci/period_config \
-  && signoff run build/ci/period_config/pdl_chip.toml --only bench -j 8 --out build/ci/bench_other_period"
-step case_generator python3 -m pytest -q -p no:cacheprovider scripts/test_make_cases.py
-step place make place
-step base_fill python3 scripts/test_base_fill.py "$placed" --out build/pdl_chip/base_fill_test_place
-step equivalence make lec
-step early signoff run "$config" --early "$placed"
-step floorplan python3 scripts/check_floorplan.py "$placed" --settings flow/settings.tcl --pending signoff/pending
-step floorplan_cases python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
-step check_cases python3 scripts/test_checks.py --out build/checks/cases --placed "$placed"
-step fill_space_cases python3 -m pytest -q -p no:cacheprovider scripts/test_fill_space.py
-step gate_proofs make prove
-step proof_cases python3 -m pytest -q -p no:cacheprovider scripts/test_prove_gates.py
+# the twelve bench runs at release 3.0's period, which sign-off does not run
+other_period=8.695
+bench_lane() {
+  step bench_other_period bash -c "python3 scripts/period_config.py $other_period --out build/ci/period_config \
+    && signoff run build/ci/period_config/pdl_chip.toml --only bench -j 3 --out build/ci/bench_other_period"
+  step case_generator python3 -m pytest -q -p no:cacheprovider scripts/test_make_cases.py
+}
 
+layout_lane() {
+  step place make place THREADS=3
+  step base_fill python3 scripts/test_base_fill.py "$placed" --out build/pdl_chip/base_fill_test_place
+  step equivalence make lec
+  step early signoff run "$config" --early "$placed" --out build/ci/early
+  step floorplan python3 scripts/check_floorplan.py "$placed" --settings flow/settings.tcl --pending signoff/pending
+  step floorplan_cases python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
+  step check_cases python3 scripts/test_checks.py --out build/checks/cases --placed "$placed"
+  step fill_space_cases python3 -m pytest -q -p no:cacheprovider scripts/test_fill_space.py
+}
+
+proof_lane() {
+  step gate_proofs make prove
+  step proof_cases python3 -m pytest -q -p no:cacheprovider scripts/test_prove_gates.py
+}
+
+steps="function bench_other_period case_generator place base_fill equivalence early floorplan floorplan_cases \
+  check_cases fill_space_cases gate_proofs proof_cases"
+
+function_lane &
+bench_lane &
+layout_lane &
+proof_lane &
+wait
+
+# every step's whole output, in the order of the list, then the summary
+for name in $steps; do
+  cat "$logs/$name.log" 2>/dev/null || echo "== $name left no log"
+done
+
+passed=0
+failed=0
 echo "== summary"
-printf '%s\n' "${verdicts[@]}"
-for line in "${verdicts[@]}"; do
+for name in $steps; do
+  if [ -f "$logs/$name.verdict" ]; then
+    line=$(cat "$logs/$name.verdict")
+  else
+    line="FAILED  $name (did not run)"
+  fi
+  echo "$line"
   case $line in
-    FAILED*)
-      name=${line#FAILED  }
-      name=${name%% *}
+    passed*) passed=$((passed + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
+for name in $steps; do
+  case $(cat "$logs/$name.verdict" 2>/dev/null) in
+    passed*) ;;
+    *)
       echo "== last lines of $name (build/ci/$name.log)"
-      tail -n 40 "build/ci/$name.log"
+      tail -n 40 "$logs/$name.log" 2>/dev/null
       ;;
   esac
 done
