@@ -200,7 +200,15 @@ def run(args):
 
     # cells to remove for the control
     rows, components = read_placement(args.def_file)
-    x, y = args.at if args.at else core_point(rows)
+    if args.at:
+        x, y = args.at
+    else:
+        # the placed component nearest the row site at the core's centre, since a placement at
+        # 60% density can leave a box of 30 um around that site empty (release 4.0's does)
+        centre_x, centre_y = core_point(rows)
+        if not components:
+            raise RuntimeError(f"{args.def_file}: no placed component")
+        _, x, y = min(components, key=lambda item: (item[1] - centre_x) ** 2 + (item[2] - centre_y) ** 2)
     half = args.box / 2
     removed = {name for name, left, bottom in components if abs(left - x) <= half and abs(bottom - y) <= half}
     if not removed:
@@ -271,7 +279,8 @@ def main():
     parser.add_argument("--top", default="pdl_chip")
     parser.add_argument("--out", type=Path, required=True, help="folder for the derived DEFs and the fill of each")
     parser.add_argument("--at", type=float, nargs=2, metavar=("X", "Y"),
-                        help="centre in um of the cells removed for the control (default: the row site nearest the core's centre)")
+                        help="centre in um of the cells removed for the control (default: the placed component nearest the "
+                             "row site at the core's centre)")
     parser.add_argument("--box", type=float, default=30.0, help="side in um of the square of cells removed")
     parser.add_argument("--flow", type=Path, default=ROOT / "flow" / "gds.py", help="the GDS script whose fill is tested")
     parser.add_argument("--jobs", type=int, default=3, help="cases run at once")
