@@ -16,8 +16,8 @@ the report port. Every detected pulse ends as matched, unmatched or dropped,
 and each outcome has its own counter.
 
 The chip is one flat level, ``pdl_chip``, in IHP SG13G2 with a 70-pad ring. The
-core logic is ``pdl_core``. It runs at 115 MHz in release 3.0, and its
-constants hold for a core clock of 115 to 133.3 MHz (see `Clock range`_). It
+core logic is ``pdl_core``. It runs at 125 MHz in release 4.0 and at 115 MHz
+in release 3.0, and its constants hold for a core clock of 115 to 133.3 MHz (see `Clock range`_). It
 holds 13 SRAM macros. There
 are no hardened partitions, so the clock tree is built in one view of the whole
 core.
@@ -50,7 +50,7 @@ Clocks and modes
      - Domain
    * - ``core_clk``
      - pad ``core_clk``, east
-     - 8.695 ns (115 MHz), 8.000 ns (125 MHz) in the faster grade
+     - 8.000 ns (125 MHz) in release 4.0, 8.695 ns (115 MHz) in release 3.0
      - all processing, register file, core side of the SPI bridge
    * - ``adc_clk``
      - pad ``adc_clk``, west
@@ -74,8 +74,8 @@ The ``core_clk`` to ``report_div_clk`` transfer is synchronous and needs no
 exception. The report registers run on ``report_div_clk``, so the report port
 gets its own clock at the boundary. The ADC FIFOs, the SPI bridge and the reset
 synchronizers are the only asynchronous crossings. Their paths are bounded by
-one core period (8.695 ns, or 8.000 ns in the faster grade) and are not timed
-for hold. The functional constraints take the faster grade's period from the
+one core period (8.000 ns in release 4.0, 8.695 ns in release 3.0) and are not
+timed for hold. The functional constraints take another grade's period from the
 environment variable ``CORE_PERIOD_NS``, so that both grades are timed from one
 file, and the crossing bound follows it.
 
@@ -825,8 +825,8 @@ Memories
 The macros take 1.668 mm2. Each wrapper ties ``*_BIST_EN`` low and ``*_DLY``
 high and registers the macro output directly, with no logic before the flop.
 The slow-corner clock-to-output is 6.3 to 6.9 ns for the 512-word macros and 5.0
-to 5.5 ns for the 64x64, against a period of 8.695 ns, so every read costs two
-cycles. Each read path is timed with its macro's clock arrival as built, and
+to 5.5 ns for the 64x64, against a period of 8.000 ns (8.695 ns in release
+3.0), so every read costs two cycles. Each read path is timed with its macro's clock arrival as built, and
 must keep positive setup slack at the slow corner with every extracted
 capacitance raised by 20%, which stands for the load of the metal fill. A macro
 may be clocked after its capture flops where that holds. The clock tree
@@ -1149,8 +1149,9 @@ Peak workload
 
 The peak workload has all three channels enabled, with every pulse a discharge
 followed by its far-end reflection at a lag between 300 and 1,900 samples.
-Each channel gets a discharge about every 66 us at 12 lanes, a third of that
-apart from channel to channel, so the three channels together offer about 1.09
+Each channel gets a discharge about every 66 us at 12 lanes and 115 MHz (about
+61 us in the case set for 125 MHz), a third of that apart from channel to
+channel, so the three channels together offer about 1.09
 discharges per search and the correlator is saturated. Every matched pair
 updates its histogram, and the SPI host reads counters and histogram bins
 throughout. The testbench's workload run (``+test=workload``) supplies this
