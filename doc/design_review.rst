@@ -341,3 +341,72 @@ plan and release 2.0's specification and RTL. No serious fault was found. Its fi
      - measured: chains of 956 to 957 flops, the bank gate open in 50.1% of
        cycles (run 22)
 
+
+
+Release 4.0
+-----------
+
+The plan of release 4.0, the 125 MHz grade of release 3.0, was reviewed in the same way against the
+requirements, the plan, runs 09, 22 and 23, the histogram RTL and memory wrapper, the test-mode repair
+stage and the kit's memory LEF. Its findings are U1 to U4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - U1
+     - The plan clocked every macro at or ahead of its capture registers. Run
+       09 met that rule only with 0.602 ns of skew and 4.6 mW more clock
+       power, for at most 0.028 ns on the one read that failed at 8.000 ns
+       (``histogram_a`` charge, -0.022 ns at +20%); +3.9 mW of clock power
+       would give about 1.13 uJ a search against the goal of 1.094 uJ.
+     - serious
+     - The tree stays balanced, the failing read closes by placement, and a
+       clock lead on that one macro is a last resort, reported with its clock
+       power and skew.
+     - sign-off's clock and power checks and the project's clock and SRAM read
+       path checks, release 4.0 beside release 3.0
+     - no lead: 12 of 13 macros clocked after their first capture register,
+       skew 0.468 ns, clock network 11.62 mW against 9.79 mW, 1.023 uJ, every
+       read path +0.087 ns or more at +20% (runs 24 and 25)
+   * - U2
+     - Guiding each read-data register to its data pin moves the wire into the
+       histogram's one-cycle update: the 512x32 macro's read pins span 19 to
+       666 um, so registers at their pins put 117 to 382 um between the lower
+       and upper halves of the add into ``d_charge``.
+     - moderate
+     - The whole update stage is guided as one group over the pair's channel,
+       and the read and the register-to-``d_charge`` paths are timed together
+       at +20% on a trial placement first.
+     - the trial layouts' class tables at +20% on sign-off's parasitics
+     - fixed: the histogram_a read at +0.243 ns and its update stage at
+       +0.474 ns at +20% (-0.022 and -0.136 ns in run 23); ring-buffer guides
+       were tried and dropped for overflow (run 24)
+   * - U3
+     - The RTL fallback for the charge stage, a registered saturation flag,
+       did not act on its failing path, since that flag does not depend on
+       ``c_magnitude``, and registering it from the macro side would put logic
+       before the capture register.
+     - moderate
+     - The fallback is a shorter carry path that keeps every cycle, for
+       example carry-select on the lower 16 bits, with ``make prove`` on the
+       unit.
+     - the class table after the placement fixes
+     - not needed: the placement fixes left the charge stage at +0.474 ns at
+       +20%, and the RTL is release 3.0's (runs 24 and 25)
+   * - U4
+     - The setup gate of the test-mode repair stage timed only at the flow's
+       extraction, where release 3.0's layout read +0.079 ns at 8.000 ns,
+       while sign-off's parasitics at +20% read -0.183 ns, so the gate could
+       not see the margin that it guards.
+     - minor
+     - The stage also times at +20% capacitance and fails on negative slack
+       in either.
+     - the stage's report ``5_route_test_setup.rpt``, seen to fail at 7.0 ns
+     - fixed: +0.176 ns and +0.135 ns on release 4.0's layout (runs 24 and 25)
