@@ -220,3 +220,21 @@ Runs
      - n/a
      - 859,155 placed at 8.000 ns (857,333 nominal)
      - r23_125mhz.rst
+   * - 24
+     - closure trials at 8.000 ns: release 3.0's flow as a baseline, placement guides A to D judged at placement and global route, trial D routed and timed on sign-off's parasitics, the test-mode hold margins
+     - +0.176 (sign-off, D); +0.087 at 1.2 times the capacitance
+     - 0.000
+     - +0.084 (sign-off, D at margin 0.10); capture +0.056, +0.092 at margin 0.12
+     - 2,209 (A), 73 and 42 (B), 0 (D)
+     - 0
+     - 932,830 (D, final margins)
+     - r24_closure_trials.rst
+   * - 25
+     - release 4.0: make signoff with --record, make handoff, the release run and the lock from a clean checkout (commit 6e653fb), the slow-corner power, gate simulation at 8.695 ns, the kit's extra DRC rules, release 3.0 rebuilt, CI
+     - +0.176 (sign-off)
+     - 0.000
+     - +0.114 (func and shift, fast); capture +0.092
+     - 0
+     - 0 in sign-off
+     - 932,830
+     - r25_release_4_0.rst

@@ -1,26 +1,26 @@
 name,figure,value
 pdl_chip,bench_lanes,12
-pdl_chip,bench_pairs_per_second,36034
-pdl_chip,bench_search_cycles,2756.4
-pdl_chip,cell_area_um2,937174
+pdl_chip,bench_pairs_per_second,41403
+pdl_chip,bench_search_cycles,2756.6
+pdl_chip,cell_area_um2,932830
 pdl_chip,core_area_um2,4.99053e+06
-pdl_chip,core_power_mw,43.4602
+pdl_chip,core_power_mw,46.389
 pdl_chip,die_area_um2,8.44716e+06
-pdl_chip,energy_per_search_uj,1.04169
-pdl_chip,excepted_endpoints,652
+pdl_chip,energy_per_search_uj,1.02301
+pdl_chip,excepted_endpoints,686
 pdl_chip,exceptions,18
-pdl_chip,hold_slack_ns,0.108158
+pdl_chip,hold_slack_ns,0.113989
 pdl_chip,lanes_built,12
-pdl_chip,max_delays_ns,8.695
-pdl_chip,period_ns,8.695
-pdl_chip,power_mw,52.8545
-pdl_chip,search_overhead_cycles,25.7333
-pdl_chip,search_rate,41721.1
-pdl_chip,searches_per_second,41721.1
-pdl_chip,setup_slack_ns,0.748004
-pdl_chip,synth_cells,41042
+pdl_chip,max_delays_ns,8
+pdl_chip,period_ns,8
+pdl_chip,power_mw,56.5879
+pdl_chip,search_overhead_cycles,25.9333
+pdl_chip,search_rate,45345.7
+pdl_chip,searches_per_second,45345.7
+pdl_chip,setup_slack_ns,0.176112
+pdl_chip,synth_cells,40924
 pdl_chip,timed_endpoints,34792
-pdl_chip,wire_length_um,3.49837e+06
+pdl_chip,wire_length_um,3.38771e+06
 pdl_chip_eco,bench_lanes,8
 pdl_chip_eco,bench_pairs_per_second,24249
 pdl_chip_eco,bench_search_cycles,4096
