@@ -76,9 +76,9 @@ Stems and hold repair
 
 The tree stage, the repair at global route and the repair on extracted wires hold every inner net of a
 register's buffer tree with 32 loads or more while they repair hold, and repair hold with the setup
-margin kept: 403 nets in trial D. The ``dp_rst`` stem has no delay cell left; the hold pads that the
-flow's two-corner timing still puts on the ``dp_rst`` paths into ``event_report``'s ``report_div_clk``
-registers sit at the branch ends, and that class reads +0.262 ns at 1.2 times the capacitance.
+margin kept: 403 nets in trial D. The ``dp_rst`` stem has no delay cell left; the hold pads on the
+``dp_rst`` paths into ``event_report``'s ``report_div_clk`` registers sit at the branch ends, and that
+class reads +0.262 ns at 1.2 times the capacitance (run 25 gives how much of that padding hold needs).
 
 Trial D, routed
 ---------------

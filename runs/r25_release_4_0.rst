@@ -282,15 +282,20 @@ equals the release's line for line, all twelve SHA-256 sums.
 seconds, beside the rebuild: the function step in 514 s, the testbench at 8.695 ns in 170 s beside it,
 placement in 30 s and the gate proofs in 108 s. The first try, on 52d4f78, passed twelve steps and
 failed ``base_fill``: the 30 um box around the row site at the core's centre held no placed cell, so
-the control was blind. The test now takes the placed component nearest that site (95f3431).
+the control was blind. The test now takes the placed component nearest that site (95f3431). On
+48232aa, the last commit of the README and records, ``.ci/run`` passed again in 8 minutes 26 seconds,
+alone on the machine (function 505 s).
 
 Open items
 ----------
 
-* The flow's two-corner timing pads the ``dp_rst`` paths into ``event_report``'s ``report_div_clk``
-  registers with about 6.4 ns of delay cells at the branch ends, where sign-off's one-corner timing may
-  not need them (``signoff help closing``: a divided clock's latency mixes the corners). Their setup
-  stays +0.262 ns at 1.2 times the capacitance; the padding was not removed.
+* The ``dp_rst`` paths into ``event_report``'s ``report_div_clk`` registers need hold padding, since
+  their capture clock passes the divider: with 3 delay cells ``read_pointer[0]`` keeps +0.243 ns at the
+  fast corner on sign-off's parasitics (own timing, fast corner alone). The flow's two-corner timing,
+  which gives a divided clock the slow corner's latency up to its divider at the fast corner too, pads
+  many of them more than that: 124 of those 330 endpoints keep over 1 ns of hold at the fast corner, up
+  to +1.569 ns (``shift[8]``, 10 delay cells, 6.44 ns at the slow corner). Their setup stays +0.262 ns
+  at 1.2 times the capacitance, and the padding was not removed.
 * The three Metal1 rails nearest each charge macro meet no strap via over about 830 um, and the worst
   static drop of both rails lies there (run 24), within a quarter of the limit.
 * The clock network's power rose by 18.7% with a tree of larger buffers; the tree builder's buffer

@@ -80,7 +80,7 @@ The limits are the specification's and stand in `signoff/pdl_chip.limits.toml`. 
 
 The Activ, GatPoly and metal fill is added to the GDS only, so timing, power, drop and current density are extracted without its coupling and load. Its effect on timing is an estimate, not an extraction. With every extracted capacitance raised by 20%, setup at the slow corner falls from +0.143 to +0.087 ns, on the same `front_end_c` ring read, the worst lane path from +0.335 to +0.147 ns, and hold at the fast corner goes from +0.092 to +0.093 ns in shift and func (the project's own timing of run 25's sign-off parasitics, with the kit's Liberty, which reads up to 0.03 ns below sign-off here: +0.143 ns against sign-off's +0.176 ns). The SRAM read paths are judged on the same basis at +20%.
 
-**Deviations and open items.** Each bond pad's opening stands 11.735 or 12.135 um from the seal ring, which meets the kit's required 7.5 um (rule Pad.d) but not the 25 um it recommends for wedge-wedge wire bonding (rule Pad.dR). Meeting 25 um would take 13.3 um more at the worst pad, and with the die and core outline frozen no more than 9 um is free between the I/O row and the core ring. The pad ring therefore stays, and the assembly house must accept the bond process for it (integration notes, section Pad ring). Sign-off's configuration keeps the kit's extra rules off for that reason, and they run in a drc run of their own. Release 1.1's GDS keeps the 1,331 filler space markers with which it was signed off, and is not for tape-out. Six mutants stay uncaught in the draw of releases 3.0 and 4.0 at both core periods (7, 19, 97, 99, 103 and 109); each stands in `signoff/pending` and `tb/README.rst` argues for each why no test at the pins catches it. Mutant 8, which was argued the same way, is caught since run 23 by the `resets` run from a random start, so that argument did not hold. The register file's proof rejects mutant 99, and mutant 109 (`dp_rst` ignored where the front end passes a sample on) is argued, not proved. The correlator is proved equal to release 1.2's by ABC's `dprove` on the miter. Its proof rejects a stuck bit in the first block's coefficient copy with a counterexample 13 cycles after reset. Until this was added, the proof script read the difference that dprove's opening bounded search reports as undecided, so that a real counterexample rejected nothing; it now reads both of dprove's messages, and the small cases cover it. A fault in the step copies shows about 46 cycles after reset, further than dprove's opening search reaches on the correlator (12 cycles), so it is not shown rejected. In release 3.0 the test modes' hold repair after routing adds 1,635 buffers, most of them on endpoints that met its margin (run 23); release 4.0's repair pads only the endpoints under its margins and adds 65. In release 4.0 the flow's two-corner timing still pads the `dp_rst` paths into the report registers with about 6.4 ns of delay cells at their branch ends, a mix of the corners' divided-clock latencies that sign-off's one-corner timing may not need; they keep +0.262 ns of setup at +20% and were left in. The three Metal1 rails nearest each histogram charge macro meet no strap via over about 830 um, where the worst static drop of both rails lies, within a quarter of the limit (run 24). The clock network's power rose by 18.7% against release 3.0, half of it beyond the clock rate, with a tree of larger buffers whose choice was not steered (run 25). The testbench's cut of a record by `rst_n` in the `resets` run is placed from the first record's latency, which can be off by one 16-cycle sweep round, so at another period it may miss its record and fail (testbench notes). Glitch power is not counted, since sign-off's activity comes from a simulation without cell delays.
+**Deviations and open items.** Each bond pad's opening stands 11.735 or 12.135 um from the seal ring, which meets the kit's required 7.5 um (rule Pad.d) but not the 25 um it recommends for wedge-wedge wire bonding (rule Pad.dR). Meeting 25 um would take 13.3 um more at the worst pad, and with the die and core outline frozen no more than 9 um is free between the I/O row and the core ring. The pad ring therefore stays, and the assembly house must accept the bond process for it (integration notes, section Pad ring). Sign-off's configuration keeps the kit's extra rules off for that reason, and they run in a drc run of their own. Release 1.1's GDS keeps the 1,331 filler space markers with which it was signed off, and is not for tape-out. Six mutants stay uncaught in the draw of releases 3.0 and 4.0 at both core periods (7, 19, 97, 99, 103 and 109); each stands in `signoff/pending` and `tb/README.rst` argues for each why no test at the pins catches it. Mutant 8, which was argued the same way, is caught since run 23 by the `resets` run from a random start, so that argument did not hold. The register file's proof rejects mutant 99, and mutant 109 (`dp_rst` ignored where the front end passes a sample on) is argued, not proved. The correlator is proved equal to release 1.2's by ABC's `dprove` on the miter. Its proof rejects a stuck bit in the first block's coefficient copy with a counterexample 13 cycles after reset. Until this was added, the proof script read the difference that dprove's opening bounded search reports as undecided, so that a real counterexample rejected nothing; it now reads both of dprove's messages, and the small cases cover it. A fault in the step copies shows about 46 cycles after reset, further than dprove's opening search reaches on the correlator (12 cycles), so it is not shown rejected. In release 3.0 the test modes' hold repair after routing adds 1,635 buffers, most of them on endpoints that met its margin (run 23); release 4.0's repair pads only the endpoints under its margins and adds 65. In release 4.0 the `dp_rst` paths into the report registers need hold padding, since their capture clock passes the divider, but the flow's two-corner timing, which mixes the corners' latencies up to the divider, pads 124 of their 330 endpoints to over 1 ns of hold at the fast corner (up to 6.44 ns of delay cells at the slow corner); they keep +0.262 ns of setup at +20% and were left in (run 25). The three Metal1 rails nearest each histogram charge macro meet no strap via over about 830 um, where the worst static drop of both rails lies, within a quarter of the limit (run 24). The clock network's power rose by 18.7% against release 3.0, half of it beyond the clock rate, with a tree of larger buffers whose choice was not steered (run 25). The testbench's cut of a record by `rst_n` in the `resets` run is placed from the first record's latency, which can be off by one 16-cycle sweep round, so at another period it may miss its record and fail (testbench notes). Glitch power is not counted, since sign-off's activity comes from a simulation without cell delays.
 
 ## Test
 
