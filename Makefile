@@ -104,7 +104,7 @@ $(RESULTS)/3_spares.odb $(RESULTS)/3_spares.def &: $(RESULTS)/3_spares.sha256
 	$(call run_stage,$(run_layout) flow/spares.tcl,$(RESULTS)/3_spares.odb $(RESULTS)/3_spares.def)
 
 $(RESULTS)/4_place.sha256: stamp_settings = $(CELL_LEFS) $(SLOW_LIBS)$(if $(CORE_PERIOD_NS), $(CORE_PERIOD_NS))
-$(RESULTS)/4_place.sha256: $(RESULTS)/3_spares.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl \
+$(RESULTS)/4_place.sha256: $(RESULTS)/3_spares.odb $(SDC_FILE) flow/settings.tcl flow/place.tcl flow/place_guides.tcl \
     flow/scan_stitch.tcl flow/scan_enable_tree.tcl FORCE
 	$(content_stamp)
 
