@@ -7,7 +7,8 @@ synth = "build/pdl_chip/1_synth.v"
 odb = "build/pdl_chip/6_final.odb"
 gds = "build/pdl_chip/6_final.gds"
 
-# release 4.0: the 12-lane grade at 125 MHz, at 45,000 searches per second or more
+# release 4.1: release 4.0's 12-lane grade at 125 MHz, at 45,000 searches per second or more, laid out
+# again to take back area and power
 [[goal]]
 figure = "lanes_built"
 value = "bench_lanes"
@@ -19,8 +20,8 @@ figure = "search_rate"
 value = "125000000 / bench_search_cycles"
 min = 45000
 
-# energy per search at the workload, typical corner, no higher than release 3.0's 1.042 uJ plus 5% for
-# the grade's sizing (1.094 uJ); core power is the total less the pads
+# energy per search at the workload, typical corner, at most 1.010 uJ (core power of 45.80 mW at 2,756.6
+# cycles; release 4.0: 1.023 uJ and 46.389 mW); core power is the total less the pads
 [[goal]]
 figure = "core_power_mw"
 value = "power_mw - pad_power_mw"
@@ -28,4 +29,9 @@ value = "power_mw - pad_power_mw"
 [[goal]]
 figure = "energy_per_search_uj"
 value = "(power_mw - pad_power_mw) * bench_search_cycles / 125000"
-max = 1.094
+max = 1.010
+
+# routed standard-cell area below release 4.0's 932,830 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 932829
