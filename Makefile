@@ -87,7 +87,7 @@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(RESULTS)/2_floorplan.
 	$(call run_stage,$(run_layout) flow/floorplan.tcl,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def)
 
 $(RESULTS)/3_pdn.sha256: stamp_settings = $(CELL_LEFS)
-$(RESULTS)/3_pdn.sha256: $(RESULTS)/2_floorplan.odb flow/settings.tcl flow/pdn.tcl flow/pdn_notch.tcl FORCE
+$(RESULTS)/3_pdn.sha256: $(RESULTS)/2_floorplan.odb flow/settings.tcl flow/pdn.tcl flow/pdn_notch.tcl flow/pdn_rails.tcl FORCE
 	$(content_stamp)
 
 $(RESULTS)/3_pdn.odb $(RESULTS)/3_pdn.def &: $(RESULTS)/3_pdn.sha256

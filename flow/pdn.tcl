@@ -41,6 +41,7 @@ foreach {grid cells orient halo} $sram_grids {
 pdngen
 
 source flow/pdn_notch.tcl
+source flow/pdn_rails.tcl
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
