@@ -66,15 +66,27 @@ proc stack_template {net} {
       }
     }
   }
+  # a stack of a core strap, whose via onto TopMetal1 is as wide as the strap: those of the core ring are wider
   set wanted [expr {[llength $::stack_layers]}]
   foreach point [dict keys $by_point] {
     set shapes [dict get $by_point $point]
-    set bottoms [lmap shape $shapes {expr {[lindex $shape 0] eq "via" ? [[[lindex $shape 1] getBottomLayer] getName] : [continue]}}]
-    if {[lsort $bottoms] eq [lsort $::stack_layers] && [llength $shapes] == $wanted + 1} {
+    set bottoms {}
+    set widths {}
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        set bottom [[[lindex $shape 1] getBottomLayer] getName]
+        lappend bottoms $bottom
+        if {$bottom eq "Metal5"} {
+          lappend widths [[[lindex $shape 1] getBBox] getDX]
+        }
+      }
+    }
+    if {[lsort $bottoms] eq [lsort $::stack_layers] && [llength $shapes] == $wanted + 1
+        && [lsort -unique $widths] eq [list [expr {2 * $::strap_half}]]} {
       return $shapes
     }
   }
-  error "no Metal1 to TopMetal1 stack with its patch on [$net getName] to copy"
+  error "no Metal1 to TopMetal1 stack of a strap's width with its patch on [$net getName] to copy"
 }
 
 # the bounding box of a stack at x y on the lower layers, grown by the clearance
@@ -127,11 +139,12 @@ proc boxes_meet {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+set strap_half [expr {round($strap_width * $dbu / 2)}]
+
 # rail_stacks_repair 0 leaves the grid as the generator built it, so that the check alone judges it
 if {![info exists rail_stacks_repair]} {
   set rail_stacks_repair 1
 }
-set strap_half [expr {round($strap_width * $dbu / 2)}]
 set obstacles [stack_obstacles]
 set added {}
 set blocked {}
