@@ -14,6 +14,7 @@ foreach lib $::env(FAST_LIBS) {
 read_db $results/5_route_test.odb
 set ::clock_tree_built 1
 read_constraints
+kit_via_resistance
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -14,6 +14,7 @@ foreach lib $::env(FAST_LIBS) {
 read_db $results/5_test_hold.odb
 set ::clock_tree_built 1
 read_constraints
+kit_via_resistance
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -281,9 +282,13 @@ if {$changed_macros} {
 
 # repair on extracted wires
 # the extraction rules are nominal, while sign-off times the slow corner with 12 % more wire
-# capacitance and the fast corner with 12 % less, so both repairs keep a margin
+# capacitance and the fast corner with 12 % less, so both repairs keep a margin. Hold pads only the
+# endpoints under its margin, as the test-mode repair does: at 0.05 ns with the repair's own padding of
+# ends that meet it narrowly, the routed repair put in 748 hold buffers on the first release 4.1 trial,
+# and 292 at 0.1 ns with the ends under the margin alone, for the same +0.104 ns at sign-off's fast
+# corner (run 26)
 set routed_setup_margin 0.1
-set routed_hold_margin 0.05
+set routed_hold_margin 0.1
 set stems [shared_stems $block]
 hold_stems $stems 1
 source $::env(ROUTE_HOOK)

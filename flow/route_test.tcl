@@ -15,6 +15,7 @@ read_db $results/5_route.odb
 set ::clock_tree_built 1
 set_dont_use $dont_use_cells
 source $::env(PLATFORM_DIR)/setRC.tcl
+kit_via_resistance
 
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers -clock Metal4-Metal5

@@ -20,6 +20,18 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# each cut layer's resistance, in ohms, as the technology LEF gives it and as sign-off's extraction
+# takes it, for the stages from global routing on; the platform's wire values give Via1 to Via4 2 ohms
+# (TopVia1 0.4, TopVia2 0.22), with which the extraction read a routed net's resistance 2 to 5 times
+# below sign-off's (a clock leaf net: 69 against 359 ohms, run 26). Placement and the tree keep the
+# platform's values, with which the tree's estimate came within 3% of sign-off's insertion; with the
+# kit's the tree builder saw 0.5 ns more insertion and built a deeper tree (run 26)
+proc kit_via_resistance {} {
+  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
 # A macro's halo is held in its own frame, and the placer turns it with the macro: a mirrored
 # macro's bottom entry stands on its top in the die. These two take and give it in the die's frame,
 # as {left bottom right top} in microns.
