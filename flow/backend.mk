@@ -135,3 +135,30 @@ base_fill_test: $(RESULTS)/6_final.def
 	python3 scripts/test_base_fill.py $(RESULTS)/6_final.def --top $(DESIGN) --map $(LAYER_MAP) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
 	  --out $(RESULTS)/base_fill_test
+
+# the report domain's hold padding at the fast corner on sign-off's parasitics (after a sign-off run),
+# against the routed repair's margin of 0.1 ns and the bound of 0.4 ns above it,
+# timed in a session of that corner alone, and its divided clock's latency in three sessions: the
+# layout tool's with both corners loaded, as the flow's repairs time it, the layout tool's with the
+# fast corner alone, and OpenROAD's with the fast corner alone, as sign-off times it
+SIGNOFF_PARASITICS ?= $(BUILD_DIR)/signoff/$(DESIGN)/parasitics
+DOMAIN_REGISTER := u_core.u_event_report.read_pointer?0?$$*
+export SIGNOFF_PARASITICS
+
+.PHONY: report_domain
+report_domain: $(RESULTS)/6_final.def
+	@mkdir -p $(REPORTS) $(LOGS)
+	DOMAIN_DEF=$< DOMAIN_SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef DOMAIN_LIBS="$(FAST_LIBS)" \
+	  DOMAIN_CLOCK=report_div_clk DOMAIN_FROM='u_core.u_register_file.dp_rst$$*' DOMAIN_MARGIN_NS=0.1 \
+	  DOMAIN_BOUND_NS=0.4 DOMAIN_REPORT=$(REPORTS)/report_domain_hold.rpt \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/report_domain_hold.tcl > $(LOGS)/report_domain_hold.log 2>&1
+	LATENCY_DEF=$< LATENCY_SPEF_DIR=$(SIGNOFF_PARASITICS) LATENCY_REGISTER='$(DOMAIN_REGISTER)' LATENCY_CORNERS="slow fast" \
+	  LATENCY_REPORT=$(REPORTS)/report_latency_flow_two_corners.rpt \
+	  $(run_layout) scripts/report_clock_latency.tcl > $(LOGS)/report_latency_flow_two_corners.log 2>&1
+	LATENCY_DEF=$< LATENCY_SPEF_DIR=$(SIGNOFF_PARASITICS) LATENCY_REGISTER='$(DOMAIN_REGISTER)' LATENCY_CORNERS=fast \
+	  LATENCY_REPORT=$(REPORTS)/report_latency_flow_fast.rpt \
+	  $(run_layout) scripts/report_clock_latency.tcl > $(LOGS)/report_latency_flow_fast.log 2>&1
+	LATENCY_DEF=$< LATENCY_SPEF_DIR=$(SIGNOFF_PARASITICS) LATENCY_REGISTER='$(DOMAIN_REGISTER)' LATENCY_CORNERS=fast \
+	  LATENCY_REPORT=$(REPORTS)/report_latency_openroad_fast.rpt \
+	  openroad -threads $(THREADS) -no_splash -no_init -exit scripts/report_clock_latency.tcl > $(LOGS)/report_latency_openroad_fast.log 2>&1
+	@grep -h '^figures\|_endpoints\|_delay_cells\|_over_' $(REPORTS)/report_domain_hold.rpt $(REPORTS)/report_latency_*.rpt
