@@ -238,3 +238,26 @@ Runs
      - 0 in sign-off
      - 932,830
      - r25_release_4_0.rst
+   * - 26
+     - release 4.1 trials at 8.000 ns: the report domain's latency and padding measured, the grid's missing rail stacks, clock-tree buffer steering and routed repairs judged on sign-off's parasitics, the extraction's via resistance and capacitance against sign-off's, downsizing tried
+     - +0.263 (sign-off, D); +0.122 at the flow's 1.344 times (L)
+     - 0.000
+     - +0.104 (func and shift, fast, D and F)
+     - 0 (1 edge on trial I, stopped)
+     - 0
+     - 931,693 (L); 935,648 (D)
+     - r26_release_4_1_trials.rst
+   * - 27
+     - release 4.1: make signoff with --record, make handoff, the release run and the lock from a clean checkout (commit f0b720c), the slow-corner power, the kit's extra DRC rules, release 4.0 rebuilt, CI
+     - +0.232 (sign-off)
+     - 0.000
+     - +0.104 (func and shift, fast); capture +0.083
+     - 0
+     - 0 in sign-off
+     - 931,693
+     - r27_release_4_1.rst
+
+``runs/signoff.csv`` holds the figures of the configuration that main signs off, ``pdl_chip``, as the
+last run with ``--record`` wrote them (run 27). Until run 26 it also held 18 rows of ``pdl_chip_eco``,
+release 1.2's ECO level, whose configuration was retired in commit d1e8b1f: ``--record`` renews only
+the rows of the configuration it runs, so those rows stayed from run 15. They were taken out.
