@@ -410,3 +410,107 @@ stage and the kit's memory LEF. Its findings are U1 to U4.
        in either.
      - the stage's report ``5_route_test_setup.rpt``, seen to fail at 7.0 ns
      - fixed: +0.176 ns and +0.135 ns on release 4.0's layout (runs 24 and 25)
+
+Release 4.1
+-----------
+
+Release 4.0 was reviewed after its sign-off, and the plan of release 4.1, its recovery at 125 MHz,
+in the same way against the requirements, the plan, runs 22, 24 and 25, the power report, the
+specification's clock and grid sections, the constraints and the flow's tree, grid, route and
+test-mode stages. Findings V1 to V5 come from the review of release 4.0 and V6 to V10 from that of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - The report domain's hold padding is far beyond its need: 124 of the 330 endpoints that
+       ``dp_rst`` reaches keep over 1 ns of hold at the fast corner, up to 10 delay cells on
+       ``shift[8]``, because the flow's two-corner session would give the divided clock the slow
+       corner's latency up to the divider.
+     - moderate
+     - Measure the latency first; repair the domain's hold against the corner being timed; pad only
+       the endpoints under the margin, none more than 0.4 ns above it.
+     - ``make report_domain`` on release 4.0 and 4.1 (run 26)
+     - measured: the layout tool gives the fast corner's own latency with both corners loaded
+       (2.045 ns in both sessions and in OpenROAD's), so the cause does not arise; the ``dp_rst``
+       paths share cells with the storage-to-shift paths that need them. Every data pin of the
+       domain keeps under the bound (+0.411 ns against 0.5 ns); 6 reset pins stay above it through
+       the reset tree's shared root cell (open, run 26)
+   * - V2
+     - With rows 10 um from the charge macros' pins, the three Metal1 rails nearest each macro meet no
+       strap via over about 830 um; the worst drop of both rails lies there.
+     - moderate
+     - Every rail reaches the grid at the core strap pitch, and the grid stage fails on such a rail.
+     - the grid stage's rail check, seen to fail on release 4.0's grid (96 crossings); the drop at
+       the channels
+     - fixed: 96 stacks copied; VDD at ``histogram_a`` 0.381 to 0.181% of VDD at the workload
+       (runs 26 and 27)
+   * - V3
+     - Clock network power rose 18.7%, about 1 mW of it beyond the clock rate, from a buffer mix
+       that was not steered (1,219 ``sg13g2_buf_8`` against 885).
+     - minor
+     - Steer the buffer choice by stage of the tree, with the leaf aim, skew, insertion and
+       transition kept.
+     - sign-off's power and clock checks, the project's clock check (run 27)
+     - fixed: 16x trunk, 8x or 16x branches, 4x or 8x leaves; 10.68 mW against 11.62 mW; insertion
+       2.651 ns, skew 0.480 ns, slew 0.274 ns (run 27)
+   * - V4
+     - ``flow/place.tcl`` opens with about 200 lines of procedures before its first placement command.
+     - minor
+     - Move the guide procedures to a file of their own, with the placed DEF unchanged.
+     - the placed DEF of the unchanged settings before and after
+     - fixed: ``flow/place_guides.tcl``; DEF equal byte for byte (sha256 067bbcf7..., run 26)
+   * - V5
+     - Observed, not a fault: setup at +20% is +0.087 ns on the ``front_end_c`` ring read, the grade's
+       binding path.
+     - none
+     - Judge each change by that path on a routed trial.
+     - ``scripts/timing_classes.py --cap-scale 1.2`` on each trial (run 26)
+     - release 4.1: +0.151 ns on the same read (run 27)
+   * - V6
+     - The energy goal of 1.000 uJ was beyond what the plan's fixes can give: it allows 45.346 mW of
+       core power, while the tree's buffer sizes account for at most 0.98 mW of the 1.043 mW to go.
+     - moderate
+     - The goal is 1.010 uJ (45.80 mW), with the clock network reported beside releases 4.0 and 3.0.
+     - sign-off's goals check
+     - met: 1.003 uJ, 45.465 mW (run 27)
+   * - V7
+     - The rule for judging each change could not be measured before routing: placement runs with
+       ideal clocks and no flow stage gives a +20% or power figure.
+     - moderate
+     - Judge each change on a routed trial, by the binding path at +20% on sign-off's parasitics and
+       by sign-off's slack and power checks.
+     - the trials of run 26
+     - done. A further finding: the test-mode stage's gate at the nominal 1.0 and 1.2 times stood for
+       sign-off's 1.07 times, since sign-off extracts the slow corner at 1.12 times, and a select path
+       read -0.031 ns at the gate against -0.306 ns at sign-off's +20%; the gate now times at 1.12 and
+       1.344 times, and the routed repair repairs setup at 1.344 times (runs 26 and 27)
+   * - V8
+     - The tree trial that halved the shift hold margin was misquoted as aimed at the 0.35 ns limit;
+       it aimed at 185 ps.
+     - minor
+     - Quote it as built.
+     - the plan
+     - fixed in the plan; the leaf aim stays 92.5 ps (run 27)
+   * - V9
+     - The grid fix's baseline gave one drop figure for both rails.
+     - minor
+     - Give VDD in ``histogram_a``'s channel and VSS in ``histogram_b``'s.
+     - ``scripts/channel_drop.py`` on runs 25 and 27
+     - fixed: both rails at each channel, before and after (run 26)
+   * - V10
+     - One delay cell adds 0.24 to 0.37 ns at the fast corner, so a bound of 0.3 ns over the margin
+       could not be met with whole cells.
+     - minor
+     - The bound is 0.4 ns over the repair's margin.
+     - ``make report_domain``
+     - applied (run 26)
+

@@ -16,7 +16,7 @@ the report port. Every detected pulse ends as matched, unmatched or dropped,
 and each outcome has its own counter.
 
 The chip is one flat level, ``pdl_chip``, in IHP SG13G2 with a 70-pad ring. The
-core logic is ``pdl_core``. It runs at 125 MHz in release 4.0 and at 115 MHz
+core logic is ``pdl_core``. It runs at 125 MHz in releases 4.0 and 4.1 and at 115 MHz
 in release 3.0, and its constants hold for a core clock of 115 to 133.3 MHz (see `Clock range`_). It
 holds 13 SRAM macros. There
 are no hardened partitions, so the clock tree is built in one view of the whole
@@ -50,7 +50,7 @@ Clocks and modes
      - Domain
    * - ``core_clk``
      - pad ``core_clk``, east
-     - 8.000 ns (125 MHz) in release 4.0, 8.695 ns (115 MHz) in release 3.0
+     - 8.000 ns (125 MHz) in releases 4.0 and 4.1, 8.695 ns (115 MHz) in release 3.0
      - all processing, register file, core side of the SPI bridge
    * - ``adc_clk``
      - pad ``adc_clk``, west
@@ -74,7 +74,7 @@ The ``core_clk`` to ``report_div_clk`` transfer is synchronous and needs no
 exception. The report registers run on ``report_div_clk``, so the report port
 gets its own clock at the boundary. The ADC FIFOs, the SPI bridge and the reset
 synchronizers are the only asynchronous crossings. Their paths are bounded by
-one core period (8.000 ns in release 4.0, 8.695 ns in release 3.0) and are not
+one core period (8.000 ns in releases 4.0 and 4.1, 8.695 ns in release 3.0) and are not
 timed for hold. The functional constraints take another grade's period from the
 environment variable ``CORE_PERIOD_NS``, so that both grades are timed from one
 file, and the crossing bound follows it.
@@ -938,9 +938,12 @@ The grid has:
 * straps over the whole core, TopMetal1 vertical and TopMetal2 horizontal,
 * Metal5 stripes over the macros that reach their Metal4 supply pins (``VDD!``,
   ``VDDARRAY!`` and ``VSS!``),
-* Metal1 rails in the standard-cell rows.
+* Metal1 rails in the standard-cell rows, each joined by a via stack to every
+  TopMetal1 strap of its net that crosses it, at the core's strap pitch of
+  75.6 um for each net, the rows beside the macros included.
 
-The north arm has no supply pads of its own, and its straps are fed from the
+The grid stage fails on any rail crossing of a strap of its net without a
+stack. The north arm has no supply pads of its own, and its straps are fed from the
 west pads through the grid. Two TopMetal2 lines keep 5 um apart wherever either
 of them is 5 um wide or more and they run side by side for over 50 um (the kit's
 rule TM2.bR). The rule holds in rings, straps and pad connections alike, for a
@@ -966,7 +969,10 @@ and keeps a slow edge from adding its delay spread across corners to the skew.
 It lies above the 0.27 ns that the board's driver gives at the clock pads at the
 slow corner, which the chip cannot change, and leaves room over the 0.21 ns of
 the tree as built in release 1.0. The tree's leaves aim at 92.5 ps at the
-registers, the pace of the cell libraries, well inside the limit. A tree whose
+registers, the pace of the cell libraries, well inside the limit. The tree takes
+its buffers by stage: the 16x buffer on the trunk, the 8x or 16x on the branches
+and the 4x or 8x on the leaves that drive the registers and macros, each sized
+by its load. A tree whose
 leaves aimed at the limit itself (185 ps) drew 4.8 mW less clock power at the
 workload, but halved the hold margin in ``shift`` at the fast corner (+0.028
 against +0.054 ns) and took the register clock pins to 110 ps at the typical
