@@ -168,7 +168,14 @@ from three ADCs that share ``adc_clk``. A code is sampled on every rising edge
 of ``adc_clk``. The data at the pins must change no earlier than 1.0 ns and no
 later than 5.0 ns after a rising edge of ``adc_clk``, and are captured on the
 following rising edge. A quiet input may sit at any code, since the baseline
-follows it, and pulses of either polarity are detected.
+follows it, and pulses of either polarity are detected. A sample triggers when
+it lies THRESHOLD or more from the baseline and a sample less than THRESHOLD
+from it has come since the last trigger or reset. A step of a quiet input by
+THRESHOLD or more is therefore detected once, and the channel then detects
+nothing until its baseline, which moves 1/64 of the distance a sample, is less
+than THRESHOLD from the new level. After a reset the baseline starts at code
+512, and an input that sits THRESHOLD or more from it is not detected until the
+baseline has come that close.
 
 
 Report port
@@ -351,7 +358,8 @@ DROPPED_LATE, SEARCHES and RECORDS) are also cleared by the soft reset.
      - DEAD_TIME
      - RW
      - 0x00000020
-     - ``[7:0]`` samples from trigger to re-arm, values below 24 act as 24
+     - ``[7:0]`` samples from a trigger to the next possible trigger, values
+       below 24 act as 24
    * - 0x00D
      - MIN_LAG
      - RW

@@ -309,16 +309,28 @@ the whole input range, and with the baseline at code 600 a pulse to code 40
 (``d11`` = -560) is clipped to -512 in the ring and the template while its charge
 is exact.
 
-The detector is armed from sample index 64 on and stays armed when the 25-bit
-count wraps. It triggers at sample ``n`` when its channel is enabled
-(CTRL.CH_ENABLE), ``n`` is outside the dead time and ``|d11| >= THRESHOLD``.
-The peak ``p`` is the first sample of largest ``|d11|`` among samples ``n`` to
-``n+7``, and the time stamp is ``t0 = p - 4``. The dead time DEAD is taken at
-the trigger as the larger of DEAD_TIME and 24, and the detector re-arms at
-``n + DEAD``. The baseline is frozen for samples ``n`` to ``n + DEAD - 1``, the
-trigger sample included, and runs on every other sample. Only the trigger
-depends on CH_ENABLE, so the baseline of a disabled channel keeps tracking its
-input. DETECTED counts at the trigger.
+The detector triggers at sample ``n`` when ``n`` is 64 or more (which stays
+so when the 25-bit count wraps), its channel is enabled (CTRL.CH_ENABLE), ``n``
+is outside the dead time, ``|d11| >= THRESHOLD``, and the detector is armed.
+Every sample with ``|d11| < THRESHOLD`` arms it, and a trigger or either reset
+disarms it. The peak ``p`` is the first sample of largest ``|d11|`` among
+samples ``n`` to ``n+7``, and the time stamp is ``t0 = p - 4``. The dead time
+DEAD is taken at the trigger as the larger of DEAD_TIME and 24, and the
+detector can trigger again from ``n + DEAD`` on once it is armed. The baseline
+is frozen for samples ``n`` to ``n + DEAD - 1``, the trigger sample included,
+and runs on every other sample, so a pulse's charge and template are taken
+against the baseline from before the pulse. Only the trigger depends on
+CH_ENABLE, so the baseline of a disabled channel keeps tracking its input.
+DETECTED counts at the trigger.
+
+A quiet level that stays ``THRESHOLD`` or more from the baseline through a
+whole dead time triggers once and leaves the detector disarmed. The baseline
+then follows the level at a gain of 1/64 a sample, and the detector arms at the
+first sample less than ``THRESHOLD`` from it, about
+``64 * ln(|step| / THRESHOLD)`` samples after the dead time for a step of the
+level. After a reset the baseline starts at 512, so an input that sits
+``THRESHOLD`` or more from mid-scale holds the detector disarmed in the same
+way, without a trigger, until the baseline is less than ``THRESHOLD`` from it.
 
 ``template_capture`` forms::
 
@@ -625,7 +637,9 @@ An entry is kept while its lead is at most 3,748 samples, so it expires
 37.48 us after ``t0``. A rule set on the first sample alone would keep leads
 from 3,749 to 4,074 whose later groups read samples already overwritten. The
 sweep checks the lead of a queued entry every 16 cycles, and the lead of the
-held entry is checked every cycle until its search starts. That check runs on
+held entry is checked every cycle until its search starts. The held entry is
+offered to the correlator only while that lead is at most ``D_KEEP``, so a late
+entry never starts, whatever holds back its drop. That check runs on
 a registered count, so the lead at the first multiply is at most
 ``D_KEEP + 4``. The derivation takes the first sample of each group as read at
 the end of the group, while the feeder has it in the window before the group
@@ -662,7 +676,8 @@ absorption window of the search (``t0`` to ``t0`` + 2,055) is exempt from the
 late drop meanwhile. The exemption thus still acts, but only behind a search
 that started late. Such an entry is never started, since its window is no
 longer whole. When the decision comes, an absorbed entry is counted MATCHED and
-any other exempt entry that is late is dropped as late by the normal sweep.
+any other exempt entry that is late is dropped as late, by the sweep or, for
+the held entry, by its own check.
 
 Clock range
 -----------

@@ -20,6 +20,7 @@ module pulse_detect (
 
   logic [24:0] sample_count;
   logic        warm;
+  logic        armed;
   logic [7:0]  dead_left;
   logic        dead;
   logic        tracking;
@@ -44,8 +45,8 @@ module pulse_detect (
   assign dead = dead_left != '0;
 
   // the trigger sample and the dead time after it are kept out of the baseline
-  assign freeze = dead || (warm && enable && above);
-  assign trigger = x_valid && !dead && warm && enable && above;
+  assign freeze = dead || trigger;
+  assign trigger = x_valid && !dead && warm && armed && enable && above;
 
   assign dead_length = (dead_time < DEAD_MIN) ? DEAD_MIN : dead_time;
 
@@ -66,6 +67,20 @@ module pulse_detect (
       if (sample_count == 25'd63) begin
         warm <= 1'b1;
       end
+    end
+  end
+
+  // a level that stays at the threshold keeps the detector off until a sample falls below it, so
+  // that the baseline can follow the level instead of retriggering at every re-arm
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (dp_rst) begin
+      armed <= 1'b0;
+    end else if (trigger) begin
+      armed <= 1'b0;
+    end else if (x_valid && !above) begin
+      armed <= 1'b1;
     end
   end
 
