@@ -129,8 +129,8 @@ signoff: gds finish
 checks:
 	bash scripts/own_checks.sh
 
-# the clock-gated units against release 1.2's, whose files are copies of commit d1e8b1f's rtl/
-# (make gating_reference writes them again)
+# the clock-gated units against release 1.2's, whose files are copies of commit d1e8b1f's rtl/ with
+# the later mends of function under mends/ applied (make gating_reference writes them again)
 prove:
 	bash scripts/prove_units.sh
 
@@ -138,6 +138,7 @@ GATED_UNITS := register_file spi_bridge event_report correlator pulse_queue posi
 
 gating_reference:
 	for unit in $(GATED_UNITS); do git show d1e8b1f:rtl/$$unit.sv > tests/cases/prove_gates/release_1_2/$$unit.sv || exit 1; done
+	for mend in tests/cases/prove_gates/mends/*.patch; do patch -s -p1 -d tests/cases/prove_gates/release_1_2 < $$mend || exit 1; done
 
 clean:
 	rm -rf $(RESULTS)

@@ -218,10 +218,10 @@ module pulse_queue
   assign sweep_ready = sweep_live && !sweep_late && !sweep_lead[15] && (sweep_lead >= 16'(D_START));
 
   assign cancel = absorb_pending && absorb_hits[selected] && (deq_state != DEQ_IDLE);
-  // the held entry keeps its deadline until the correlator starts it
+  // the held entry keeps its deadline until the correlator starts it, and a late one is never offered
   assign late = !deq_lead[15] && (deq_lead > 16'(D_KEEP));
   assign late_drop = late && !deq_protected && (deq_state inside {DEQ_CHECK, DEQ_READ, DEQ_WAIT, DEQ_HELD})
-                     && !sweep_drop && !cancel && !((deq_state == DEQ_HELD) && deq_commit);
+                     && !sweep_drop && !cancel;
   assign read_start = (deq_state == DEQ_READ) && !cancel && !late_drop && (enq_phase == 3'd0) && !enq_pick && (read_phase == 2'd0);
 
   // a late entry within reach of an undecided search is kept until that search
@@ -541,11 +541,11 @@ module pulse_queue
     endcase
   end
 
-  assign deq_valid = (deq_state == DEQ_HELD);
+  assign deq_valid = (deq_state == DEQ_HELD) && !late;
 
   assert property (@(posedge clk) disable iff (!rst_n) (owed != 5'h1F));
   assert property (@(posedge clk) disable iff (!rst_n) deq_commit |-> deq_valid && !cancel);
-  assert property (@(posedge clk) disable iff (!rst_n) deq_commit |-> !(late && deq_protected));
+  assert property (@(posedge clk) disable iff (!rst_n) deq_commit |-> !late);
   assert property (@(posedge clk) disable iff (!rst_n) deq_commit |-> !(running[1] && !decided));
   assert property (@(posedge clk) disable iff (!rst_n || dp_rst) search_done |-> running[0]);
 
