@@ -32,9 +32,12 @@ set_routing_layers -signal $routing_layers -clock Metal4-Metal5
 source $::env(ROUTE_LAYERS_HOOK)
 
 # Metal2 and Metal3 carry most pin access and keep the most room in reserve; at 0.65 and 0.5 the
-# strip between the west pads and the channel C ring buffers was left one track over on 107 edges
+# strip between the west pads and the channel C ring buffers was left one track over on 107 edges.
+# The update stage's wires along histogram_a's channel meet at the west end of its count macro's pin
+# edge, where Metal3 at 0.3 left one edge one track over; at 0.25 that corner is the tightest place
+# at 96% of the detailed router's fill
 set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # any edge over its adjusted capacity is an overflow and stops the stage, whether or not the

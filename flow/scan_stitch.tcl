@@ -65,6 +65,65 @@ set heads {}
 for {set index 0} {$index < $scan_chains} {incr index} {
   lappend heads [chain_head $index]
 }
+
+# the functional clock behind a flop: the clock mux that it hangs from, or the core clock
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "the clock of [$inst getName] has no driver"
+    }
+    set name [string map {\\ {}} [$driver getName]]
+    foreach {pattern domain} {*u_report_clock_mux* report *u_adc_clock_mux* adc *u_spi_clock_mux* spi} {
+      if {[string match $pattern $name]} {
+        return $domain
+      }
+    }
+    set master [$driver getMaster]
+    if {[string match PAD* [$master getType]]} {
+      return core
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      error "the clock of [$inst getName] comes from [$master getName] $name"
+    }
+    set net [$input getNet]
+  }
+  error "the clock of [$inst getName] passes more than 8 cells"
+}
+
+# in func the report clock meets adc_clk and spi_sclk only at a 2 ns edge pair and no exception
+# bounds it, while in shift the report flops are clocked some 2.5 ns after the adc and spi flops. A
+# link between them would need that much hold delay in shift and would then fail setup in func, so
+# such a link gets the nearest later core flop of the chain between its ends.
+proc split_report_links {chain} {
+  set domains [lmap inst $chain {clock_domain $inst}]
+  set moved 0
+  for {set index 1} {$index < [llength $chain]} {incr index} {
+    set pair [lsort [lrange $domains [expr {$index - 1}] $index]]
+    if {$pair ni {{adc report} {report spi}}} {
+      continue
+    }
+    set core [lsearch -start $index $domains core]
+    if {$core < 0} {
+      error "no core flop follows [[lindex $chain $index] getName] in its chain"
+    }
+    set chain [linsert [lreplace $chain $core $core] $index [lindex $chain $core]]
+    set domains [linsert [lreplace $domains $core $core] $index core]
+    incr moved
+  }
+  return [list $chain $moved]
+}
+
 set flops [lmap inst $flops {expr {$inst in $heads ? [continue] : $inst}}]
 
 # eight runs of equal length, the lower four fed from the south pads and the upper four from the west
@@ -93,13 +152,15 @@ for {set segment 0} {$segment < $scan_chains} {incr segment} {
     set chain [lreverse $chain]
   }
 
+  set chain [linsert $chain 0 [lindex $heads $index]]
+  lassign [split_report_links $chain] chain moved
+
   # a synchronizer's first stage must not end a chain
   set end [expr {[llength $chain] - 1}]
   while {$end > 0 && [first_stage [lindex $chain $end]]} {
     incr end -1
   }
   set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
-  set chain [linsert $chain 0 [lindex $heads $index]]
 
   set previous $scan_in
   foreach inst $chain {
@@ -114,6 +175,6 @@ for {set segment 0} {$segment < $scan_chains} {incr segment} {
   $tap disconnect
   $tap connect $previous
   $tap_inst setDoNotTouch 1
-  puts $report "chain $index length [llength $chain] in [lindex $scan_in_ports $index] first [[lindex $chain 0] getName] last [[lindex $chain end] getName] out [lindex $taps $index]"
+  puts $report "chain $index length [llength $chain] in [lindex $scan_in_ports $index] first [[lindex $chain 0] getName] last [[lindex $chain end] getName] out [lindex $taps $index] report_links_split $moved"
 }
 close $report

@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 # layers and adjustments as the route stage sets them
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -allow_congestion -congestion_report_file $out/overflow.rpt
 gui::set_heatmap Routing rebuild
