@@ -154,10 +154,11 @@ are the scan inputs of chains 0 to 3 and 4 to 7, and ``report_data[k]`` is the
 scan output of chain ``k``. Scan pins are timed at 0 to 20 ns against
 ``core_clk`` at 25 MHz.
 
-While ``rst_n`` is low, ``report_clk``, ``report_valid``, ``report_data``,
-``irq`` and ``spi_miso`` are 0. ``rst_n`` must stay low for at least 100 ns
-with ``core_clk`` and ``adc_clk`` running, and ``spi_cs_n`` must stay high
-while ``rst_n`` is low.
+In functional mode ``report_clk``, ``report_valid``, ``report_data``, ``irq``
+and ``spi_miso`` are 0 while ``rst_n`` is low. Whenever ``test_mode`` is 1,
+``report_clk`` forwards ``core_clk``. ``rst_n`` must stay low for at least
+100 ns with ``core_clk`` and ``adc_clk`` running, and ``spi_cs_n`` must stay
+high while ``rst_n`` is low.
 
 
 ADC inputs
@@ -170,6 +171,11 @@ later than 5.0 ns after a rising edge of ``adc_clk``, and are captured on the
 following rising edge. A quiet input may sit at any code, since the baseline
 follows it, and pulses of either polarity are detected.
 
+Sample 0, from which ``t0`` counts, is the code captured at the third rising
+edge of ``adc_clk`` after ``rst_n`` rises, or at the fourth when ``rst_n``
+rises within the recovery time of an edge. After a soft reset, sample 0 is the
+first sample that leaves the channel's ADC FIFO after the soft reset ends.
+
 
 Report port
 ===========
@@ -181,11 +187,13 @@ with no gap, and ``report_valid`` then stays high. The receiver frames records
 by counting bytes from the cycle in which ``report_valid`` rises.
 ``report_data`` is 0 while ``report_valid`` is low.
 
-``report_clk`` runs at half the ``core_clk`` frequency whenever ``rst_n`` is
-high. ``report_data`` and ``report_valid`` change after a rising edge of
-``report_clk`` and are valid at the pins at least 7.0 ns before the next rising
-edge, on which the board samples them. They do not change before that next
-edge (hold of 0 ns at the board).
+In functional mode ``report_clk`` runs at half the ``core_clk`` frequency
+whenever ``rst_n`` is high. Its first rising edge follows the third rising edge
+of ``core_clk`` after ``rst_n`` rises, or the fourth when ``rst_n`` rises within
+the recovery time of an edge. ``report_data`` and ``report_valid`` change after
+a rising edge of ``report_clk`` and are valid at the pins at least 7.0 ns
+before the next rising edge, on which the board samples them. They do not
+change before that next edge (hold of 0 ns at the board).
 
 A soft reset cuts off a record in transit, and ``report_valid`` falls at the next
 rising edge of ``report_clk``. A record whose run of ``report_valid`` ends before
@@ -255,10 +263,12 @@ next one.
      - 24 to 55 (launch), 25 to 56 (sample)
      - ``rdata[31:0]`` on ``spi_miso``, bit 31 launched on edge 24
 
-A write takes effect after edge 48. A read is performed by the core between
-edge 16 and edge 24 and returns the register's value in the core cycle in which
-it is performed. The exact cycle is free. An access in a later frame always sees
-the effect of an access in an earlier one.
+A write takes effect at the fourth rising edge of ``core_clk`` after edge 48,
+or at the fifth when edge 48 falls within a setup time of a ``core_clk`` edge.
+ROUND_TRIP, which reads ``T_avg``, takes the value one edge later. A read is
+performed by the core between edge 16 and edge 24 and returns the register's
+value in the core cycle in which it is performed. The exact cycle is free. An
+access in a later frame always sees the effect of an access in an earlier one.
 
 A frame is ended by ``spi_cs_n`` rising, which resets the frame logic.
 
@@ -280,12 +290,13 @@ A frame is ended by ``spi_cs_n`` rising, which resets the frame logic.
 Timing
 ------
 
-``spi_sclk`` runs at 25 MHz or less, and is low while ``spi_cs_n`` is high. The
-host changes ``spi_mosi`` 0 to 20 ns after a rising edge, which a host that
-changes data on the falling edge at 25 MHz meets. ``spi_miso`` is valid at the
-pin 20 ns before the next rising edge. ``spi_cs_n`` falls at least 20 ns before
-edge 1, may rise from 0 ns after the last edge on, and stays high for at least
-40 ns between frames.
+``spi_sclk`` runs at 25 MHz or less. It is low when ``spi_cs_n`` falls, and it
+may fall after ``spi_cs_n`` rises at the end of a frame. The host changes
+``spi_mosi`` 0 to 20 ns after a rising edge, which a host that changes data on
+the falling edge at 25 MHz meets. ``spi_miso`` is valid at the pin 20 ns before
+the next rising edge. ``spi_cs_n`` falls at least 20 ns before edge 1, may rise
+from 0 ns after the last edge on, and stays high for at least 40 ns between
+frames.
 
 
 Registers
@@ -444,7 +455,8 @@ together with SOFT_RESET starts when the soft reset ends.
    * - 4:0
      - queue occupancy, 0 to 16
    * - 8
-     - search in progress
+     - search in progress, 1 while the correlator fills a window, multiplies or
+       waits for a decision
    * - 14:12
      - clear in progress, bit ``12+c`` for channel ``c``
    * - 16
@@ -550,6 +562,13 @@ MATCHED, not DROPPED_LATE. Only a reflection whose pulse's search started late,
 after a wait in the queue, can pass its deadline before that decision. The
 derivation is in the PENNYROYAL-PDL specification, section Deadline.
 
+UNMATCHED advances in the same cycle as SEARCHES and DONE_STAMP. After a match,
+MATCHED advances three core cycles after SEARCHES and then once more in each
+following cycle for every entry that the match absorbs. DROPPED_LATE advances
+within 21 core cycles of the ring write that takes the entry's lead past
+``D_KEEP``, or, for an entry kept for an undecided search, of that search's
+decision.
+
 
 Requests that meet
 ==================
@@ -588,6 +607,9 @@ Requests that meet
    * - descriptors waiting on several channels
      - One is enqueued at a time, every four cycles, in the order A, B, C. The
        others wait.
+   * - pulses of one sample on several channels
+     - Which is searched first is free, and so is which of three is dropped as
+       late.
    * - entry held for the next search whose lead passes ``D_KEEP`` before
        the search starts
      - The entry is dropped as late and not searched.
