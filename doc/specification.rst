@@ -409,10 +409,11 @@ drives four multipliers and 88 sum bits rather than the whole row of lanes.
 The correlator asks the queue for the next entry during the last two groups of
 a search and fills its window during the last group, so the next search
 normally starts in the cycle after the last multiply. The exception is an
-entry of the same channel whose ``t0`` lies within the lags of the running
-search, because it may be that search's reflection. The correlator then waits
-for the decision, which comes about 9 cycles after the last multiply, and
-starts the entry only if the match has not absorbed it.
+entry of the same channel whose ``t0`` lies within the absorption window of the
+running search (``t0`` - 8 to ``t0`` + 2,055), because it may be that search's
+reflection. The correlator then waits for the decision, which comes about 9
+cycles after the last multiply, and starts the entry only if the match has not
+absorbed it.
 
 The peak finder takes the lanes of each group one per cycle, 12 in every 16
 cycles, and stops at lag 2,047, so it takes eight lanes of the last group. It
@@ -658,8 +659,8 @@ below about 1,090 samples (10.9 us) at 115 MHz or 700 samples (7.0 us) at
 125 MHz, and at every lag once the start lead passes about 3,410 samples
 (3,600). The queue therefore records each started search until its
 decision, and an entry of that search's channel whose ``t0`` lies within the
-absorption window of the search (``t0`` to ``t0`` + 2,055) is exempt from the
-late drop meanwhile. The exemption thus still acts, but only behind a search
+absorption window of the search (``t0`` - 8 to ``t0`` + 2,055) is exempt from
+the late drop meanwhile. The exemption thus still acts, but only behind a search
 that started late. Such an entry is never started, since its window is no
 longer whole. When the decision comes, an absorbed entry is counted MATCHED and
 any other exempt entry that is late is dropped as late by the normal sweep.
