@@ -183,7 +183,8 @@ def front_end(channel, samples, threshold_at, dead_at, enabled_at):
     """Baseline, detector, template capture. The *_at callables give a register value at a sample index."""
     result = FrontEnd()
     acc = 512 << 6
-    rearm = 0
+    armed = False
+    live_from = 64
     frozen_until = -1
     triggers = []
     for index, x in enumerate(samples):
@@ -193,12 +194,18 @@ def front_end(channel, samples, threshold_at, dead_at, enabled_at):
         result.d11.append(d11)
         result.s10.append(s10)
         result.sat.append(d11 != s10)
-        armed = index >= 64 and index >= rearm
-        if armed and enabled_at(index) and abs(d11) >= threshold_at(index):
+        above = abs(d11) >= threshold_at(index)
+
+        # a level that stays above the threshold triggers once, and the baseline then follows it
+        if not above:
+            armed = True
+        elif armed and index >= live_from and enabled_at(index):
             dead = max(24, dead_at(index))
             triggers.append(index)
-            rearm = index + dead
+            armed = False
+            live_from = index + dead
             frozen_until = index + dead - 1
+
         if index > frozen_until:
             acc = acc + x - base
     for trigger in triggers:
