@@ -85,7 +85,9 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=histogram",
       "+test=calibration",
-      "+test=registers"
+      "+test=registers",
+      "+test=baseline_level",
+      "+test=held_late"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,6 +56,8 @@ SHAPES = (
      127, 127, 100, 50, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0),
 )
 SHAPE_LEN = 32
+# a change of the quiet level by the amplitude, from the event's sample to the end of the waveform
+STEP = 3
 
 
 def ceil_div(a, b):
@@ -151,6 +153,10 @@ def waveform(channel_setup, events, length):
     """ADC codes of one channel for waveform samples 0..length-1."""
     samples = [channel_setup.base + n for n in noise_values(channel_setup.seed, channel_setup.noise_bits, length)]
     for event in events:
+        if event.shape == STEP:
+            for k in range(max(0, event.time), length):
+                samples[k] += event.amplitude
+            continue
         shape = SHAPES[event.shape]
         for k in range(SHAPE_LEN):
             if 0 <= event.time + k < length:

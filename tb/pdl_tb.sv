@@ -51,6 +51,7 @@ module pdl_tb;
 
   localparam logic [31:0] CHIP_ID = 32'h5044_4C32;
   localparam int SHAPE_LEN = 32;
+  localparam int STEP = 3;
 
   // pins
   logic core_clk = 1'b0;
@@ -254,6 +255,9 @@ module pdl_tb;
   int event_channel [$];
   int event_shape [$];
   int event_amplitude [$];
+  int step_time [$];
+  int step_channel [$];
+  int step_amplitude [$];
   logic [63:0] expected_record [$];
   bit expected_seen [$];
   real expected_arrival [$];
@@ -284,6 +288,9 @@ module pdl_tb;
     event_channel.delete();
     event_shape.delete();
     event_amplitude.delete();
+    step_time.delete();
+    step_channel.delete();
+    step_amplitude.delete();
     expected_record.delete();
     expected_seen.delete();
     expected_arrival.delete();
@@ -326,12 +333,18 @@ module pdl_tb;
           relative_data.push_back(payload_of(line));
         end
         TAG_EVENT: begin
-          if (payload_of(line)[49:48] == 2'd3 || payload_of(line)[47:40] > 8'd2)
+          if (payload_of(line)[49:48] == 2'd3 || payload_of(line)[47:40] > 8'(STEP))
             fail($sformatf("bad event entry %h in the case file", case_memory[line]));
-          event_time.push_back(aux_of(line));
-          event_channel.push_back(int'(payload_of(line)[49:48]));
-          event_shape.push_back(int'(payload_of(line)[47:40]));
-          event_amplitude.push_back(int'($signed(payload_of(line)[15:0])));
+          if (payload_of(line)[47:40] == 8'(STEP)) begin
+            step_time.push_back(aux_of(line));
+            step_channel.push_back(int'(payload_of(line)[49:48]));
+            step_amplitude.push_back(int'($signed(payload_of(line)[15:0])));
+          end else begin
+            event_time.push_back(aux_of(line));
+            event_channel.push_back(int'(payload_of(line)[49:48]));
+            event_shape.push_back(int'(payload_of(line)[47:40]));
+            event_amplitude.push_back(int'($signed(payload_of(line)[15:0])));
+          end
         end
         TAG_RECORD: begin
           expected_record.push_back(payload_of(line));
@@ -408,6 +421,8 @@ module pdl_tb;
         k = adc_now - drive_time[i];
         if (k < SHAPE_LEN) value[drive_channel[i]] += (drive_amplitude[i] * shape_value(drive_shape[i], int'(k))) >>> 7;
       end
+      for (int i = 0; i < step_time.size(); i++)
+        if (wave_start + step_time[i] <= adc_now) value[step_channel[i]] += step_amplitude[i];
     end
     for (int i = 0; i < manual_time.size(); i++) begin
       k = adc_now - manual_time[i];
@@ -1402,6 +1417,26 @@ module pdl_tb;
     end
   endtask
 
+  // steps of a quiet input, then a soft reset with channel C enabled and its input settled far from mid-scale
+  task automatic test_baseline_level();
+    run_segment(0);
+
+    // channel C settles at the next segment's level while it is disabled
+    pulse_reset(200.0);
+    load_segment(1);
+    set_levels();
+    spi_write(CTRL, 32'h3);
+    repeat (1000) @(posedge adc_clk);
+    spi_write(CTRL, 32'h7);
+    repeat (500) @(posedge adc_clk);
+    expect_register(COUNTERS + 16, 0, "DETECTED of channel C after it was enabled at its settled level");
+
+    spi_write(CTRL, ctrl_shadow | 32'h100);
+    epoch_edge = spi_last_edge_adc;
+    epoch_slack = 40;
+    run_segment(1);
+  endtask
+
   // record interrupt
 
   // a pulse and its identical copy on channel A, which give one record
@@ -1617,8 +1652,9 @@ module pdl_tb;
       "smoke": test_smoke();
       "workload": test_workload();
       "spi_reset": test_spi_reset();
+      "baseline_level": test_baseline_level();
       "resets": test_resets();
-      "deadline", "saturation", "reflection", "coincident", "histogram", "calibration": test_segments();
+      "deadline", "saturation", "reflection", "coincident", "histogram", "calibration", "held_late": test_segments();
       "registers": begin
         test_segments();
         test_record_interrupt();
