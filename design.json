@@ -85,9 +85,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=histogram",
       "+test=calibration",
-      "+test=registers",
-      "+test=baseline_level",
-      "+test=held_late"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

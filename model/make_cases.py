@@ -180,7 +180,38 @@ def deadline():
     segment = Segment("deadline", channels(), events, setup=enable(irq=m.IRQ_DROP), writes=writes, probes=probes)
     segment.expected = expected
     segment.burst = [(e.channel, e.time) for e in burst_pulses]
-    return [(segment, EXACT)]
+    return [(segment, EXACT), (held_entry(), EXACT)]
+
+
+def held_entry():
+    # P on channel C waits behind a search of A, so that the entries queued behind it pass D_KEEP before its
+    # decision and are kept for it. The entry held for the next search passes D_KEEP between the request, at the
+    # start of P's last two groups, and the decision, 9 cycles after P's last multiply. The other exempt entries
+    # come right after P and take the slots after its own, one of which the sweep reaches in the cycle after the
+    # decision.
+    d = m.derived(LANES)
+    written = float(m.period_fraction(PERIOD) / m.ADC_NS)
+    first = 300
+    pulse = first + 100
+    # an idle correlator starts a search some 65 samples after t0
+    decision = first + 65 + (2 * d.multiply_cycles + 9) * written
+    request = decision - (9 + 32) * written
+    held = round((decision + request) / 2) - d.d_keep + MOVES.get("deadline.held", 0)
+    kept = held + 250
+    late = [pulse + 60 + 44 * number for number in range(5)]
+    events = single(first, 0) + pair(pulse, 2, 300)
+    for time in late + [held]:
+        events += single(time, 2, -200)
+    events += pair(kept, 2, 600, -300)
+    probes = [Probe(round(decision) + 300, m.COUNTERS + 16 + m.DROPPED_LATE)]
+    segment = Segment("held entry late at the decision", channels(), events, setup=enable(), probes=probes)
+    segment.expected = [(2, pulse, ("matched",), "P"), (2, pulse + 300, ("absorbed",), "the reflection of P"),
+                        (2, held, ("late",), "the held entry"), (2, kept, ("matched",), "the entry after it")]
+    segment.expected += [(2, time, ("late",), "an exempt entry") for time in late]
+    segment.drops = True
+    # the held entry's fate turns on the chip's own latencies, so the layout is checked at the nominal timing alone
+    segment.corners = CORNERS[:1]
+    return segment
 
 
 def workload():
@@ -195,7 +226,25 @@ def saturation():
     events += [Event(at(5500), 2, 517, 0), Event(at(5500) + 800, 2, 330, 1)]
     events += [Event(at(8100), 2, -520, 0), Event(at(8100) + 900, 2, -340, 1)]
     events += [Event(at(10700), 0, 560, 0), Event(at(10700) + 500, 0, 350, 1)]
-    return [(Segment("saturation", channels((600, 424, 512), (3, 3, 0)), events, setup=enable()), EXACT)]
+    segment = Segment("saturation", channels((600, 424, 512), (3, 3, 0)), events, setup=enable())
+    return [(segment, EXACT)] + baseline_levels()
+
+
+def baseline_levels():
+    # quiet steps of more than THRESHOLD, up on B and down on C, each detected once and then followed, and pulses
+    # on the new levels
+    up, down = at(2800), at(5600)
+    events = pair(at(300), 0, 900)
+    events += [Event(up, 1, 194, m.STEP), Event(down, 2, -263, m.STEP)]
+    events += pair(at(8400), 1, 700) + pair(at(11000), 2, 1200)
+    probes = [Probe(up + 600, m.COUNTERS + 8), Probe(down + 600, m.COUNTERS + 16)]
+    steps = Segment("steps of the quiet level", channels(), events, setup=enable(), probes=probes)
+    # the peak of a step can be its first sample, so t0 lies up to 4 samples before it
+    steps.expected = [(1, up - 4, SEARCHED, "the step up on B"), (2, down - 4, SEARCHED, "the step down on C")]
+    # the soft reset that starts this segment finds channel C enabled and its input settled at code 152
+    settled = Segment("soft reset at code 152", channels((512, 512, 152)), pair(at(600), 2, 800), setup=enable(),
+                      probes=[Probe(100, m.COUNTERS + 16)])
+    return [(steps, EXACT), (settled, EXACT)]
 
 
 def spi_reset():
@@ -397,59 +446,10 @@ def alignment():
     return segment
 
 
-def baseline_level():
-    # quiet steps of more than THRESHOLD, up on B and down on C, each detected once and then followed, and pulses
-    # on the new levels
-    up, down = at(2800), at(5600)
-    events = pair(at(300), 0, 900)
-    events += [Event(up, 1, 194, m.STEP), Event(down, 2, -263, m.STEP)]
-    events += pair(at(8400), 1, 700) + pair(at(11000), 2, 1200)
-    probes = [Probe(up + 600, m.COUNTERS + 8), Probe(down + 600, m.COUNTERS + 16)]
-    steps = Segment("steps of the quiet level", channels(), events, setup=enable(), probes=probes)
-    # the peak of a step can be its first sample, so t0 lies up to 4 samples before it
-    steps.expected = [(1, up - 4, SEARCHED, "the step up on B"), (2, down - 4, SEARCHED, "the step down on C")]
-    # the soft reset that starts this segment finds channel C enabled and its input settled at code 152
-    settled = Segment("soft reset at code 152", channels((512, 512, 152)), pair(at(600), 2, 800), setup=enable(),
-                      probes=[Probe(100, m.COUNTERS + 16)])
-    return [(steps, EXACT), (settled, EXACT)]
-
-
-def held_late():
-    # P on channel C waits behind a search of A, so that the entries queued behind it pass D_KEEP before its
-    # decision and are kept for it. The entry held for the next search passes D_KEEP between the request, at the
-    # start of P's last two groups, and the decision, 9 cycles after P's last multiply. The other exempt entries
-    # come right after P and take the slots after its own, one of which the sweep reaches in the cycle after the
-    # decision.
-    d = m.derived(LANES)
-    written = float(m.period_fraction(PERIOD) / m.ADC_NS)
-    first = 300
-    pulse = first + 100
-    # an idle correlator starts a search some 65 samples after t0
-    decision = first + 65 + (2 * d.multiply_cycles + 9) * written
-    request = decision - (9 + 32) * written
-    held = round((decision + request) / 2) - d.d_keep + MOVES.get("held_late.held", 0)
-    kept = held + 250
-    late = [pulse + 60 + 44 * number for number in range(5)]
-    events = single(first, 0) + pair(pulse, 2, 300)
-    for time in late + [held]:
-        events += single(time, 2, -200)
-    events += pair(kept, 2, 600, -300)
-    probes = [Probe(round(decision) + 300, m.COUNTERS + 16 + m.DROPPED_LATE)]
-    segment = Segment("held entry late at the decision", channels(), events, setup=enable(), probes=probes)
-    segment.expected = [(2, pulse, ("matched",), "P"), (2, pulse + 300, ("absorbed",), "the reflection of P"),
-                        (2, held, ("late",), "the held entry"), (2, kept, ("matched",), "the entry after it")]
-    segment.expected += [(2, time, ("late",), "an exempt entry") for time in late]
-    segment.drops = True
-    # the held entry's fate turns on the chip's own latencies, so the layout is checked at the nominal timing alone
-    segment.corners = CORNERS[:1]
-    return [(segment, EXACT)]
-
-
 TESTS = {
     "smoke": smoke, "deadline": deadline, "workload": workload, "saturation": saturation, "spi_reset": spi_reset,
     "reflection": reflection, "coincident": coincident, "resets": resets, "histogram": histogram,
-    "calibration": calibration, "registers": registers, "baseline_level": baseline_level,
-    "held_late": held_late,
+    "calibration": calibration, "registers": registers,
 }
 
 
@@ -656,7 +656,7 @@ def main():
     parser.add_argument("--no-hold", action="store_true",
                         help="drop an entry at its deadline even while a running search could still absorb it")
     parser.add_argument("--move", action="append", default=[], metavar="NAME=SAMPLES",
-                        help="move a scenario point (deadline.late, deadline.kept, deadline.burst, held_late.held)")
+                        help="move a scenario point (deadline.late, deadline.kept, deadline.burst, deadline.held)")
     parser.add_argument("tests", nargs="*", default=list(TESTS))
     args = parser.parse_args()
     global LANES, SCALE, HOLD, PERIOD

@@ -1417,13 +1417,18 @@ module pdl_tb;
     end
   endtask
 
-  // steps of a quiet input, then a soft reset with channel C enabled and its input settled far from mid-scale
-  task automatic test_baseline_level();
-    run_segment(0);
+  // the last segment starts from a soft reset with channel C enabled and its input settled far from mid-scale
+  task automatic test_saturation();
+    int last;
+    last = case_segments - 1;
+    for (int segment = 0; segment < last; segment++) begin
+      if (segment > 0) pulse_reset(200.0);
+      run_segment(segment);
+    end
 
-    // channel C settles at the next segment's level while it is disabled
+    // channel C settles at the last segment's level while it is disabled
     pulse_reset(200.0);
-    load_segment(1);
+    load_segment(last);
     set_levels();
     spi_write(CTRL, 32'h3);
     repeat (1000) @(posedge adc_clk);
@@ -1434,7 +1439,7 @@ module pdl_tb;
     spi_write(CTRL, ctrl_shadow | 32'h100);
     epoch_edge = spi_last_edge_adc;
     epoch_slack = 40;
-    run_segment(1);
+    run_segment(last);
   endtask
 
   // record interrupt
@@ -1652,9 +1657,9 @@ module pdl_tb;
       "smoke": test_smoke();
       "workload": test_workload();
       "spi_reset": test_spi_reset();
-      "baseline_level": test_baseline_level();
+      "saturation": test_saturation();
       "resets": test_resets();
-      "deadline", "saturation", "reflection", "coincident", "histogram", "calibration", "held_late": test_segments();
+      "deadline", "reflection", "coincident", "histogram", "calibration": test_segments();
       "registers": begin
         test_segments();
         test_record_interrupt();
