@@ -56,6 +56,8 @@ SHAPES = (
      127, 127, 100, 50, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0),
 )
 SHAPE_LEN = 32
+# a change of the quiet level by the amplitude, from the event's sample to the end of the waveform
+STEP = 3
 
 
 def ceil_div(a, b):
@@ -151,6 +153,10 @@ def waveform(channel_setup, events, length):
     """ADC codes of one channel for waveform samples 0..length-1."""
     samples = [channel_setup.base + n for n in noise_values(channel_setup.seed, channel_setup.noise_bits, length)]
     for event in events:
+        if event.shape == STEP:
+            for k in range(max(0, event.time), length):
+                samples[k] += event.amplitude
+            continue
         shape = SHAPES[event.shape]
         for k in range(SHAPE_LEN):
             if 0 <= event.time + k < length:
@@ -183,7 +189,8 @@ def front_end(channel, samples, threshold_at, dead_at, enabled_at):
     """Baseline, detector, template capture. The *_at callables give a register value at a sample index."""
     result = FrontEnd()
     acc = 512 << 6
-    rearm = 0
+    armed = False
+    live_from = 64
     frozen_until = -1
     triggers = []
     for index, x in enumerate(samples):
@@ -193,12 +200,18 @@ def front_end(channel, samples, threshold_at, dead_at, enabled_at):
         result.d11.append(d11)
         result.s10.append(s10)
         result.sat.append(d11 != s10)
-        armed = index >= 64 and index >= rearm
-        if armed and enabled_at(index) and abs(d11) >= threshold_at(index):
+        above = abs(d11) >= threshold_at(index)
+
+        # a level that stays above the threshold triggers once, and the baseline then follows it
+        if not above:
+            armed = True
+        elif armed and index >= live_from and enabled_at(index):
             dead = max(24, dead_at(index))
             triggers.append(index)
-            rearm = index + dead
+            armed = False
+            live_from = index + dead
             frozen_until = index + dead - 1
+
         if index > frozen_until:
             acc = acc + x - base
     for trigger in triggers:
