@@ -120,9 +120,10 @@ Pins
      - ``sg13g2_IOPadIn``
      - 0 in functional mode, static in test
 
-Releases 4.0 and 4.1 are timed with ``core_clk`` at 125 MHz (8.000 ns) and
-release 3.0 at 115 MHz. The 125 MHz grade keeps release 3.0's pins, register map and
-behaviour in every cycle, and a part of that grade also runs at 115 MHz. The function holds for any ``core_clk`` from 115 MHz to 133.3 MHz, the
+Releases 4.0, 4.1 and 4.2 are timed with ``core_clk`` at 125 MHz (8.000 ns) and release 3.0 at 115 MHz. The 125 MHz grade keeps release 3.0's
+pins and register map, releases 4.0 and 4.1 keep its behaviour in every cycle, release 4.2 differs only where its detector and queue are mended
+(sections ADC inputs and Requests that meet), and a part of that grade also runs at 115 MHz. The function holds for any ``core_clk`` from 115
+MHz to 133.3 MHz, the
 range over which the window constants ``D_START`` and ``D_KEEP`` in CONFIG and
 CONFIG2 stay safe (PENNYROYAL-PDL specification, section Clock range). Below
 115 MHz, entries could be searched after their samples were overwritten. The
@@ -134,7 +135,7 @@ periods that follow from ``core_clk`` are:
 
    * - Period
      - 115 MHz (release 3.0)
-     - 125 MHz (releases 4.0 and 4.1)
+     - 125 MHz (releases 4.0, 4.1 and 4.2)
    * - ``core_clk``
      - 8.695 ns
      - 8.000 ns
@@ -658,8 +659,8 @@ Identification
 ==============
 
 ID identifies the register map, not the layout or the number of lanes.
-Releases 1.2, 2.0, 3.0, 4.0 and 4.1 read 0x50444C32, because releases 2.0, 3.0,
-4.0 and 4.1 keep the register map of release 1.2 exactly. Release 2.0 also keeps the function of
+Releases 1.2, 2.0, 3.0, 4.0, 4.1 and 4.2 read 0x50444C32, because releases 2.0, 3.0, 4.0, 4.1 and 4.2
+keep the register map of release 1.2 exactly. Release 2.0 also keeps the function of
 release 1.2 and changes only the implementation, so a host tells release 1.2
 from release 2.0 only by the package marking. Release 2.0 is the 8-lane grade
 and release 3.0 the 12-lane grade, and software tells them apart by CONFIG,
@@ -668,6 +669,8 @@ grade. ``D_KEEP`` in CONFIG and ``D_START`` in CONFIG2 follow from LANES and
 differ between the grades as well. Release 4.0 is release 3.0 laid out for
 125 MHz, with the same CONFIG and CONFIG2, so a host tells them apart only by
 the package marking; release 4.1 is release 4.0 laid out again, with the same
-CONFIG, CONFIG2 and function, and is told from it the same way. Releases 1.0 and 1.1 read 0x50444C31 and
+CONFIG, CONFIG2 and function, and is told from it the same way. Release 4.2 is release 4.1 with the
+detector's re-arm and the queue's late start mended, with the same CONFIG and CONFIG2, and is told from
+it the same way. Releases 1.0 and 1.1 read 0x50444C31 and
 have no record interrupt, so bits 31:4 of their IRQ_STATUS and IRQ_ENABLE
 read 0.

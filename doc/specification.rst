@@ -16,7 +16,7 @@ the report port. Every detected pulse ends as matched, unmatched or dropped,
 and each outcome has its own counter.
 
 The chip is one flat level, ``pdl_chip``, in IHP SG13G2 with a 70-pad ring. The
-core logic is ``pdl_core``. It runs at 125 MHz in releases 4.0 and 4.1 and at 115 MHz
+core logic is ``pdl_core``. It runs at 125 MHz in releases 4.0, 4.1 and 4.2 and at 115 MHz
 in release 3.0, and its constants hold for a core clock of 115 to 133.3 MHz (see `Clock range`_). It
 holds 13 SRAM macros. There
 are no hardened partitions, so the clock tree is built in one view of the whole
@@ -50,7 +50,8 @@ Clocks and modes
      - Domain
    * - ``core_clk``
      - pad ``core_clk``, east
-     - 8.000 ns (125 MHz) in releases 4.0 and 4.1, 8.695 ns (115 MHz) in release 3.0
+     - 8.000 ns (125 MHz) in releases 4.0, 4.1 and 4.2, 8.695 ns (115 MHz)
+       in release 3.0
      - all processing, register file, core side of the SPI bridge
    * - ``adc_clk``
      - pad ``adc_clk``, west
@@ -74,9 +75,9 @@ The ``core_clk`` to ``report_div_clk`` transfer is synchronous and needs no
 exception. The report registers run on ``report_div_clk``, so the report port
 gets its own clock at the boundary. The ADC FIFOs, the SPI bridge and the reset
 synchronizers are the only asynchronous crossings. Their paths are bounded by
-one core period (8.000 ns in releases 4.0 and 4.1, 8.695 ns in release 3.0) and are not
-timed for hold. The functional constraints take another grade's period from the
-environment variable ``CORE_PERIOD_NS``, so that both grades are timed from one
+one core period (8.000 ns in releases 4.0, 4.1 and 4.2, 8.695 ns in release
+3.0) and are not timed for hold. The functional constraints take another
+grade's period from the environment variable ``CORE_PERIOD_NS``, so that both grades are timed from one
 file, and the crossing bound follows it.
 
 .. list-table::
@@ -1442,7 +1443,11 @@ completes 41,721 searches per second at the peak workload against 28,076, and
 its core power there is 43.460 mW, so a search takes 1.042 uJ against release
 2.0's 1.455 uJ (run 22). The correlator registers its coefficient byte and a
 copy of its step count once per block of four lanes, and the test modes' hold
-is repaired again on extracted wires after routing.
+is repaired again on extracted wires after routing. Releases 4.0 and 4.1 lay
+release 3.0 out again for 125 MHz. Release 4.2 changes the function in two
+places: the detector arms only at a sample less than THRESHOLD from the
+baseline (see Front end), and the queue never offers a late held entry to the
+correlator (see Deadline).
 
 Release 1.2's GDS stage removed the squares of the second metal fill that stood
 closer than 0.42 um to another, because the fill of that time aligned the
@@ -1474,14 +1479,17 @@ invariant in the interface specification. Its runs are selected by plusarg.
        ``D_KEEP`` is searched and a B pulse 5.0 us after it, which waits for
        both searches, is dropped as late, a B pulse placed later is kept, and
        a burst of twenty pulses fills the queue and leaves entries that expire
-       together
+       together, and an entry that passes ``D_KEEP`` while it is held for the
+       next search is dropped as late and not started
    * - ``+test=workload``
      - the peak workload, search cycles against the limit, matched pairs per
        second, and every record interrupt serviced and counted against
        RECORDS, which must be equal
    * - ``+test=saturation``
      - baseline 88 codes off centre and a pulse to the far rail, charge and
-       flags
+       flags, quiet steps of THRESHOLD or more detected once and then
+       followed, and an input settled 360 codes from mid-scale detected
+       neither when its channel is enabled nor after a soft reset
    * - ``+test=spi_reset``
      - a write in the first frame after ``rst_n``, ``rst_n`` in mid-frame,
        ``spi_cs_n`` rising half a period after the last edge of a write
