@@ -256,8 +256,17 @@ Runs
      - 0 in sign-off
      - 931,693
      - r27_release_4_1.rst
+   * - 28
+     - release 4.2: the detector's re-arm and the queue's late start mended, the two fault segments of the bench shown failing on release 4.1's RTL, the layout with Metal3's reserve at 0.25 and the report-domain scan links split, make signoff with --record, make handoff, the release run and the lock from a clean checkout, the slow-corner power, the kit's extra DRC rules, release 4.1 rebuilt on the replacement machine, CI
+     - +0.169 (sign-off)
+     - 0.000
+     - +0.104 (func and shift, fast); capture +0.092
+     - 0 (1 edge before the Metal3 reserve of 0.25)
+     - 0 in sign-off
+     - 935,508
+     - r28_release_4_2.rst
 
 ``runs/signoff.csv`` holds the figures of the configuration that main signs off, ``pdl_chip``, as the
-last run with ``--record`` wrote them (run 27). Until run 26 it also held 18 rows of ``pdl_chip_eco``,
+last run with ``--record`` wrote them (run 28). Until run 26 it also held 18 rows of ``pdl_chip_eco``,
 release 1.2's ECO level, whose configuration was retired in commit d1e8b1f: ``--record`` renews only
 the rows of the configuration it runs, so those rows stayed from run 15. They were taken out.
