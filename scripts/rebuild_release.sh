@@ -7,7 +7,8 @@
 # folder (FOLDER/build, linked as FOLDER/src/build). The release's own Makefile then runs
 # `make handoff`, which builds every stage from synthesis to the filled GDS and writes the views.
 # The run repeats a release exactly only at the thread count it was built with (8 for releases
-# 1.0 and 1.1), which is the default. The final database is FOLDER/build/pdl_chip/5_fill.odb
+# 1.0 and 1.1), which is the default, and on a machine like the one that built it: on another one
+# with the same tools, release 4.1 came back with its LEF but another GDS and netlist. The final database is FOLDER/build/pdl_chip/5_fill.odb
 # (the router's) with 6_final.def and 6_final.odb beside it; the flow's own timing is in
 # FOLDER/build/pdl_chip/reports/6_final.rpt, and make's output in FOLDER/make.log. From release
 # 1.2 only, make handoff also runs the metal-only ECO on that database and writes its views in
