@@ -52,6 +52,8 @@ module peak_finder
   logic signed [29:0]      threshold;
   logic signed [25:0]      part_low;
   logic signed [28:0]      part_high;
+  logic [10:0]             min_lag_copy;
+  logic [10:0]             search_floor;
   logic [10:0]             lag_floor;
   logic [6:0]              ratio;
   logic                    judge;
@@ -93,9 +95,13 @@ module peak_finder
 
   // settings, copied in every cycle
   always_ff @(posedge clk) begin
-    lag_floor <= min_lag;
+    min_lag_copy <= min_lag;
     ratio <= match_ratio;
   end
+
+  // a search takes MIN_LAG with its first group and keeps it to its last lag, so that a write during the
+  // search never splits its lags between two floors
+  assign lag_floor = (group_valid && group_first) ? min_lag_copy : search_floor;
 
   // lane bank. A shift changes an entry only while it differs from the next one, so
   // the bank is clocked until it is uniform and then holds.
@@ -138,6 +144,7 @@ module peak_finder
       context_channel <= search_channel;
       context_t0 <= search_t0;
       context_charge <= search_charge;
+      search_floor <= min_lag_copy;
     end
   end
 

@@ -50,6 +50,8 @@ module peak_finder
   logic signed [29:0]      threshold;
   logic signed [25:0]      part_low;
   logic signed [28:0]      part_high;
+  logic [10:0]             min_lag_copy;
+  logic [10:0]             search_floor;
   logic [10:0]             lag_floor;
   logic [6:0]              ratio;
   logic                    judge;
@@ -79,12 +81,13 @@ module peak_finder
   assign lane_first = group_valid ? group_first : scan_first;
   assign lane_last = group_valid ? group_last : scan_last;
   assign known = best_valid && !(group_valid && group_first);
+  assign lag_floor = (group_valid && group_first) ? min_lag_copy : search_floor;
   assign in_range = (lag >= {1'b0, lag_floor}) && (lag <= 12'(MAX_LAG));
   assign better = lane_valid && in_range && (!known || (value > best));
   assign stop = (!group_valid && (scan_left == LANE_BITS'(1))) || (lag == 12'(MAX_LAG));
 
   always_ff @(posedge clk) begin
-    lag_floor <= min_lag;
+    min_lag_copy <= min_lag;
     ratio <= match_ratio;
 
     if (group_valid) begin
@@ -101,6 +104,7 @@ module peak_finder
       context_channel <= search_channel;
       context_t0 <= search_t0;
       context_charge <= search_charge;
+      search_floor <= min_lag_copy;
     end
   end
 
