@@ -573,12 +573,11 @@ class Chip:
 
             # search completion
             if busy is not None and cycle >= busy[1]:
-                pulse = busy[0]
+                pulse, _, floor = busy
                 busy = None
                 searches += 1
                 done_stamps.append((searches, cycle))
-                matched, lag, best, ref = peak(search(pulse), registers[MIN_LAG] & 0x7FF,
-                                               registers[MATCH_RATIO] & 0x7F)
+                matched, lag, best, ref = peak(search(pulse), floor, registers[MATCH_RATIO] & 0x7F)
                 searched.append((pulse.channel, pulse.t0, matched, lag, best, ref))
                 fates[(pulse.channel, pulse.t0)] = "matched" if matched else "unmatched"
                 channel = pulse.channel
@@ -617,7 +616,9 @@ class Chip:
                         break
                 if chosen is not None:
                     queue.remove(chosen)
-                    busy = (chosen, cycle + search_cycles)
+                    # The search keeps MIN_LAG from here. The chip takes it with the first group a few cycles
+                    # later, so a write between the two can give the model and the chip different floors.
+                    busy = (chosen, cycle + search_cycles, registers[MIN_LAG] & 0x7FF)
                     if busy_from is None:
                         busy_from = searches
                 elif busy_from is not None:
