@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import itertools
 from fractions import Fraction
 from pathlib import Path
 
@@ -427,7 +428,7 @@ def registers():
     best, ref = searches[(1, at(23000))]
     if best * 64 >= ref * 65:
         raise SystemExit("registers: the echo on channel B matches at MATCH_RATIO 65")
-    return [(segment, EXACT), (alignment(), EXACT)]
+    return [(segment, EXACT), (alignment(), EXACT), (settings_in_search(), EXACT)]
 
 
 def alignment():
@@ -443,6 +444,82 @@ def alignment():
     for channel, t0, matched, _, best, ref in outcome.searched:
         if not matched or best != ref:
             raise SystemExit(f"registers: the echo at t0 {t0 - outcome.prefix} gives best {best} and ref {ref}")
+    return segment
+
+
+def split_peak(corr, before, after, split):
+    """The best lag when the lags below split are held to the floor before and the others to the floor after."""
+    allowed = [lag for lag in range(m.LAGS) if lag >= (before if lag < split else after)]
+    return max(allowed, key=lambda lag: (corr[lag], -lag))
+
+
+def settings_in_search():
+    # Four pulses on channel B, each searched by an idle correlator while one setting is written: MIN_LAG
+    # lowered, MIN_LAG raised, MATCH_RATIO lowered and CAL_MODE set. The echoes have the pulse's shape and stay
+    # below THRESHOLD, so that only the pulses are detected.
+    spacing = at(4000)
+    first, second, third, fourth = (at(300) + spacing * number for number in range(4))
+    falling = ((79, 93), (669, 83), (1103, 73))
+    rising = ((79, 83), (669, 93), (1103, 73))
+    events = []
+    for time, echoes in ((first, falling), (second, rising), (third, ((1103, 93),)), (fourth, ((1103, 93),))):
+        events += single(time, 1, 424) + [Event(time + lag, 1, amplitude, 0) for lag, amplitude in echoes]
+    setup = enable() + [Write(-1, m.THRESHOLD + 1, 100), Write(-1, m.DEAD_TIME, 32), Write(-1, m.MATCH_RATIO, 8),
+                        Write(-1, m.MIN_LAG, 902)]
+    idle = [Write(second - 700, m.MIN_LAG, 32), Write(third - 700, m.MATCH_RATIO, 40),
+            Write(fourth + spacing - 700, m.CTRL, 0x7)]
+    segment = Segment("settings written during a search", channels(), events, setup=setup, writes=idle)
+
+    # The writes are placed from the search starts of a first run, which the settings do not move. A write acts
+    # at the end of its 48-bit frame, and the first lag group comes 17 cycles after the start.
+    chip = m.Chip(LANES, Timing(), HOLD, PERIOD)
+    starts = run_segment(LANES, segment, CORNERS[0]).starts
+    frame = 48 * 40 / PERIOD
+    first_group = 17
+    cycles_per_lag = 16 / LANES
+
+    def placed(time, lag):
+        acts = starts[(1, PREFIX + time)] + first_group + lag * cycles_per_lag
+        return next(i for i in itertools.count(PREFIX) if chip.sample_cycle(i) >= acts - frame) - PREFIX
+
+    between = (79 + 669) // 2
+    middle = m.derived(LANES).groups * LANES // 2
+    during = [Write(placed(first, between) + MOVES.get("registers.falling", 0), m.MIN_LAG, 32),
+              Write(placed(second, between), m.MIN_LAG, 902), Write(placed(third, middle), m.MATCH_RATIO, 8),
+              Write(placed(fourth, middle), m.CTRL, 0x7 | (1 << 5))]
+    segment.writes = sorted(idle + during, key=lambda w: w.time)
+    segment.expected = [(1, time, ("matched",), label) for time, label in
+                        ((first, "the pulse of the falling MIN_LAG write"), (second, "the pulse of the rising one"),
+                         (third, "the pulse of the MATCH_RATIO write"), (fourth, "the pulse of the CAL_MODE write"))]
+
+    # every write during a search must act hundreds of cycles from its start and from its earliest decision
+    outcome = run_segment(LANES, segment, CORNERS[0])
+    if outcome.counters[1][m.DETECTED] != 4:
+        raise SystemExit(f"registers: channel B detects {outcome.counters[1][m.DETECTED]} pulses, not 4")
+    margin = 200
+    splits = []
+    for time, write in zip((first, second, third, fourth), during):
+        start = outcome.starts[(1, outcome.prefix + time)]
+        written = chip.sample_cycle(outcome.prefix + write.time) - start
+        if written < margin or written + frame > m.derived(LANES).multiply_cycles - margin:
+            raise SystemExit(f"registers: the write of 0x{write.address:03x} at {write.time} reaches the model "
+                             f"{written} cycles and the chip about {written + frame:.0f} cycles after the start of "
+                             f"the search of the pulse at {time}, within {margin} of the start or the decision")
+        splits.append((written + frame - first_group) / cycles_per_lag)
+
+    # the old floor, the new floor and a scan split between them give three different lags
+    for time, write, split, old in ((first, during[0], splits[0], 902), (second, during[1], splits[1], 32)):
+        corr = outcome.correlations[(1, outcome.prefix + time)]
+        before, after = split_peak(corr, old, old, 0), split_peak(corr, write.data, write.data, 0)
+        split_lags = sorted({split_peak(corr, old, write.data, round(split) + shift) for shift in (-60, 0, 60)})
+        if len(split_lags) != 1 or len({before, after, split_lags[0]}) != 3:
+            raise SystemExit(f"registers: MIN_LAG {old} to {write.data} at lag {split:.0f} of the pulse at {time} "
+                             f"gives lag {before} at the old value, {after} at the new one and "
+                             f"{' or '.join(str(lag) for lag in split_lags)} split, not three different lags")
+    searches = {(c, t0 - outcome.prefix): (best, ref) for c, t0, _, _, best, ref in outcome.searched}
+    best, ref = searches[(1, third)]
+    if (best * 64 >= ref * 40) == (best * 64 >= ref * 8):
+        raise SystemExit(f"registers: best {best} and ref {ref} give one decision at MATCH_RATIO 40 and 8")
     return segment
 
 
@@ -656,7 +733,8 @@ def main():
     parser.add_argument("--no-hold", action="store_true",
                         help="drop an entry at its deadline even while a running search could still absorb it")
     parser.add_argument("--move", action="append", default=[], metavar="NAME=SAMPLES",
-                        help="move a scenario point (deadline.late, deadline.kept, deadline.burst, deadline.held)")
+                        help="move a scenario point (deadline.late, deadline.kept, deadline.burst, deadline.held, "
+                             "registers.falling)")
     parser.add_argument("tests", nargs="*", default=list(TESTS))
     args = parser.parse_args()
     global LANES, SCALE, HOLD, PERIOD

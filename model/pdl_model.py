@@ -400,6 +400,8 @@ class Outcome:
     absorbed: int
     searched: list = field(default_factory=list)
     fates: dict = field(default_factory=dict)
+    starts: dict = field(default_factory=dict)
+    correlations: dict = field(default_factory=dict)
 
 
 class Chip:
@@ -525,6 +527,7 @@ class Chip:
         busy_from = None
         searched = []
         fates = {}
+        starts = {}
         last_activity = 0
         saturated_spans = []
         detect_index = 0
@@ -616,6 +619,7 @@ class Chip:
                         break
                 if chosen is not None:
                     queue.remove(chosen)
+                    starts[(chosen.channel, chosen.t0)] = cycle
                     # The search keeps MIN_LAG from here. The chip takes it with the first group a few cycles
                     # later, so a write between the two can give the model and the chip different floors.
                     busy = (chosen, cycle + search_cycles, registers[MIN_LAG] & 0x7FF)
@@ -653,7 +657,8 @@ class Chip:
         while quiet < total and pop[quiet] <= activity:
             quiet += 1
         return Outcome(records, record_cycles, counters, searches, irq, final, probe_values, hist, t_avg,
-                       done_stamps, pulse_table, cycle, longest, quiet - prefix, absorbed, searched, fates)
+                       done_stamps, pulse_table, cycle, longest, quiet - prefix, absorbed, searched, fates,
+                       starts, results)
 
     def _write(self, write, registers, t_avg, recip, hist, cycle, irq):
         address, data = write.address, write.data
