@@ -400,6 +400,8 @@ class Outcome:
     absorbed: int
     searched: list = field(default_factory=list)
     fates: dict = field(default_factory=dict)
+    starts: dict = field(default_factory=dict)
+    correlations: dict = field(default_factory=dict)
 
 
 class Chip:
@@ -525,6 +527,7 @@ class Chip:
         busy_from = None
         searched = []
         fates = {}
+        starts = {}
         last_activity = 0
         saturated_spans = []
         detect_index = 0
@@ -573,12 +576,11 @@ class Chip:
 
             # search completion
             if busy is not None and cycle >= busy[1]:
-                pulse = busy[0]
+                pulse, _, floor = busy
                 busy = None
                 searches += 1
                 done_stamps.append((searches, cycle))
-                matched, lag, best, ref = peak(search(pulse), registers[MIN_LAG] & 0x7FF,
-                                               registers[MATCH_RATIO] & 0x7F)
+                matched, lag, best, ref = peak(search(pulse), floor, registers[MATCH_RATIO] & 0x7F)
                 searched.append((pulse.channel, pulse.t0, matched, lag, best, ref))
                 fates[(pulse.channel, pulse.t0)] = "matched" if matched else "unmatched"
                 channel = pulse.channel
@@ -617,7 +619,10 @@ class Chip:
                         break
                 if chosen is not None:
                     queue.remove(chosen)
-                    busy = (chosen, cycle + search_cycles)
+                    starts[(chosen.channel, chosen.t0)] = cycle
+                    # The search keeps MIN_LAG from here. The chip takes it with the first group a few cycles
+                    # later, so a write between the two can give the model and the chip different floors.
+                    busy = (chosen, cycle + search_cycles, registers[MIN_LAG] & 0x7FF)
                     if busy_from is None:
                         busy_from = searches
                 elif busy_from is not None:
@@ -652,7 +657,8 @@ class Chip:
         while quiet < total and pop[quiet] <= activity:
             quiet += 1
         return Outcome(records, record_cycles, counters, searches, irq, final, probe_values, hist, t_avg,
-                       done_stamps, pulse_table, cycle, longest, quiet - prefix, absorbed, searched, fates)
+                       done_stamps, pulse_table, cycle, longest, quiet - prefix, absorbed, searched, fates,
+                       starts, results)
 
     def _write(self, write, registers, t_avg, recip, hist, cycle, irq):
         address, data = write.address, write.data
