@@ -120,9 +120,10 @@ Pins
      - ``sg13g2_IOPadIn``
      - 0 in functional mode, static in test
 
-Releases 4.0, 4.1 and 4.2 are timed with ``core_clk`` at 125 MHz (8.000 ns) and release 3.0 at 115 MHz. The 125 MHz grade keeps release 3.0's
+Releases 4.0 to 4.3 are timed with ``core_clk`` at 125 MHz (8.000 ns) and release 3.0 at 115 MHz. The 125 MHz grade keeps release 3.0's
 pins and register map, releases 4.0 and 4.1 keep its behaviour in every cycle, release 4.2 differs only where its detector and queue are mended
-(sections ADC inputs and Requests that meet), and a part of that grade also runs at 115 MHz. The function holds for any ``core_clk`` from 115
+(sections ADC inputs and Requests that meet), release 4.3 also where a search takes MIN_LAG (section Requests that meet), and a part of that
+grade also runs at 115 MHz. The function holds for any ``core_clk`` from 115
 MHz to 133.3 MHz, the
 range over which the window constants ``D_START`` and ``D_KEEP`` in CONFIG and
 CONFIG2 stay safe (PENNYROYAL-PDL specification, section Clock range). Below
@@ -135,7 +136,7 @@ periods that follow from ``core_clk`` are:
 
    * - Period
      - 115 MHz (release 3.0)
-     - 125 MHz (releases 4.0, 4.1 and 4.2)
+     - 125 MHz (releases 4.0 to 4.3)
    * - ``core_clk``
      - 8.695 ns
      - 8.000 ns
@@ -637,7 +638,9 @@ Requests that meet
    * - ``T_avg`` change while the divider runs
      - The running division completes and a new one follows.
    * - write of MIN_LAG, MATCH_RATIO or CAL_MODE during a search
-     - The order is free. That search may use the old or the new value.
+     - The order is free. That search uses the old or the new value of each
+       for all its lags. MIN_LAG is taken when the search reaches lag 0, and
+       MATCH_RATIO and CAL_MODE at its decision.
    * - write of THRESHOLD or CH_ENABLE while a channel runs
      - The order is free. The new value applies from some sample after the
        write, so a host that needs the exact sample changes it with the
@@ -659,7 +662,7 @@ Identification
 ==============
 
 ID identifies the register map, not the layout or the number of lanes.
-Releases 1.2, 2.0, 3.0, 4.0, 4.1 and 4.2 read 0x50444C32, because releases 2.0, 3.0, 4.0, 4.1 and 4.2
+Releases 1.2, 2.0, 3.0 and 4.0 to 4.3 read 0x50444C32, because releases 2.0, 3.0 and 4.0 to 4.3
 keep the register map of release 1.2 exactly. Release 2.0 also keeps the function of
 release 1.2 and changes only the implementation, so a host tells release 1.2
 from release 2.0 only by the package marking. Release 2.0 is the 8-lane grade
@@ -671,6 +674,7 @@ differ between the grades as well. Release 4.0 is release 3.0 laid out for
 the package marking; release 4.1 is release 4.0 laid out again, with the same
 CONFIG, CONFIG2 and function, and is told from it the same way. Release 4.2 is release 4.1 with the
 detector's re-arm and the queue's late start mended, with the same CONFIG and CONFIG2, and is told from
-it the same way. Releases 1.0 and 1.1 read 0x50444C31 and
+it the same way. Release 4.3 is release 4.2 with MIN_LAG taken once for each search, with the same CONFIG
+and CONFIG2, and is told from it the same way. Releases 1.0 and 1.1 read 0x50444C31 and
 have no record interrupt, so bits 31:4 of their IRQ_STATUS and IRQ_ENABLE
 read 0.

@@ -16,7 +16,7 @@ the report port. Every detected pulse ends as matched, unmatched or dropped,
 and each outcome has its own counter.
 
 The chip is one flat level, ``pdl_chip``, in IHP SG13G2 with a 70-pad ring. The
-core logic is ``pdl_core``. It runs at 125 MHz in releases 4.0, 4.1 and 4.2 and at 115 MHz
+core logic is ``pdl_core``. It runs at 125 MHz in releases 4.0 to 4.3 and at 115 MHz
 in release 3.0, and its constants hold for a core clock of 115 to 133.3 MHz (see `Clock range`_). It
 holds 13 SRAM macros. There
 are no hardened partitions, so the clock tree is built in one view of the whole
@@ -50,7 +50,7 @@ Clocks and modes
      - Domain
    * - ``core_clk``
      - pad ``core_clk``, east
-     - 8.000 ns (125 MHz) in releases 4.0, 4.1 and 4.2, 8.695 ns (115 MHz)
+     - 8.000 ns (125 MHz) in releases 4.0 to 4.3, 8.695 ns (115 MHz)
        in release 3.0
      - all processing, register file, core side of the SPI bridge
    * - ``adc_clk``
@@ -75,7 +75,7 @@ The ``core_clk`` to ``report_div_clk`` transfer is synchronous and needs no
 exception. The report registers run on ``report_div_clk``, so the report port
 gets its own clock at the boundary. The ADC FIFOs, the SPI bridge and the reset
 synchronizers are the only asynchronous crossings. Their paths are bounded by
-one core period (8.000 ns in releases 4.0, 4.1 and 4.2, 8.695 ns in release
+one core period (8.000 ns in releases 4.0 to 4.3, 8.695 ns in release
 3.0) and are not timed for hold. The functional constraints take another
 grade's period from the environment variable ``CORE_PERIOD_NS``, so that both grades are timed from one
 file, and the crossing bound follows it.
@@ -433,7 +433,10 @@ cycles, and stops at lag 2,047, so it takes eight lanes of the last group. It
 keeps the largest ``corr(L)`` over ``MIN_LAG <= L <= 2047`` as ``best`` (the
 smallest lag wins a tie) and ``ref = corr(0)``. The search matches when
 ``ref > 0`` and ``best * 64 >= ref * MATCH_RATIO``, both sides compared as
-signed 30-bit products, so a negative ``best`` never matches. Every decision
+signed 30-bit products, so a negative ``best`` never matches. A search takes
+MIN_LAG with its first group and keeps it to its last lag, and it takes
+MATCH_RATIO at its decision, so a write of either during a search applies to
+the whole search or to none of it. Every decision
 increments SEARCHES, and DONE_STAMP latches the new count with the core cycle
 counter. An unmatched search is counted in UNMATCHED. A matched search goes to
 the position unit and sends the queue an absorption request for its channel
@@ -461,7 +464,9 @@ normal match::
    bin = min(511, ((T_avg - (L << 4)) * R) >> 18)   otherwise
 
 The bin uses the last completed ``R`` at the cycle the match is committed.
-While CAL_MODE is set for a channel, each match on it is a calibration pair from
+CAL_MODE is read once for each match, when the position unit takes it in the
+cycle after the decision. While CAL_MODE is set for a channel, each match on it
+is a calibration pair from
 a pulse injected at the monitored end, whose reflection lag is the full round
 trip::
 
@@ -1447,7 +1452,8 @@ is repaired again on extracted wires after routing. Releases 4.0 and 4.1 lay
 release 3.0 out again for 125 MHz. Release 4.2 changes the function in two
 places: the detector arms only at a sample less than THRESHOLD from the
 baseline (see Front end), and the queue never offers a late held entry to the
-correlator (see Deadline).
+correlator (see Deadline). Release 4.3 takes MIN_LAG once for each search (see
+Correlator and peak finder).
 
 Release 1.2's GDS stage removed the squares of the second metal fill that stood
 closer than 0.42 um to another, because the fill of that time aligned the
@@ -1515,7 +1521,8 @@ invariant in the interface specification. Its runs are selected by plusarg.
        one core cycle apart around channel A calibration updates
    * - ``+test=registers``
      - THRESHOLD, CH_ENABLE, DEAD_TIME at and above its floor of 24, MIN_LAG
-       and MATCH_RATIO written between pulses, a pulse matched at each of
-       the four phases of ``t0`` to the ring words, and each rule of
+       and MATCH_RATIO written between pulses, MIN_LAG lowered and raised,
+       MATCH_RATIO lowered and CAL_MODE set during a search, a pulse matched
+       at each of the four phases of ``t0`` to the ring words, and each rule of
        IRQ_STATUS and IRQ_ENABLE bit 4, with a clear that acts in the cycle
        of an acceptance and one and two cycles either side of it

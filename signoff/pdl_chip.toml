@@ -7,8 +7,8 @@ synth = "build/pdl_chip/1_synth.v"
 odb = "build/pdl_chip/6_final.odb"
 gds = "build/pdl_chip/6_final.gds"
 
-# release 4.2: release 4.1's 12-lane grade at 125 MHz with the detector's re-arm and the queue's late
-# start mended, at 45,000 searches per second or more, laid out once more
+# release 4.3: release 4.2's 12-lane grade at 125 MHz with MIN_LAG taken once for each search, at
+# 45,000 searches per second or more, laid out once more
 [[goal]]
 figure = "lanes_built"
 value = "bench_lanes"
@@ -31,8 +31,8 @@ figure = "energy_per_search_uj"
 value = "(power_mw - pad_power_mw) * bench_search_cycles / 125000"
 max = 1.010
 
-# routed standard-cell area, reported against release 4.1's 931,693 um2; release 4.1's bound (below
-# release 4.0's 932,830 um2) was that layout's aim of taking back area, and the mend's layout was not
+# routed standard-cell area, reported against release 4.2's 935,508 um2; release 4.1's bound (below
+# release 4.0's 932,830 um2) was that layout's aim of taking back area, and the mends' layouts were not
 # worked for area
 [[goal]]
 figure = "cell_area_um2"
