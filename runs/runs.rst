@@ -265,8 +265,17 @@ Runs
      - 0 in sign-off
      - 935,508
      - r28_release_4_2.rst
+   * - 29
+     - release 4.3: MIN_LAG taken once for each search, the registers segment shown failing on release 4.2's RTL, the layout made afresh, make signoff with --record, make handoff, the release run and the lock from a clean checkout, the slow-corner power, the kit's extra DRC rules, release 4.3 rebuilt, CI
+     - +0.118 (sign-off)
+     - 0.000
+     - +0.108 (func and shift, fast); capture +0.089
+     - 0
+     - 0 in sign-off
+     - 931,159
+     - r29_release_4_3.rst
 
 ``runs/signoff.csv`` holds the figures of the configuration that main signs off, ``pdl_chip``, as the
-last run with ``--record`` wrote them (run 28). Until run 26 it also held 18 rows of ``pdl_chip_eco``,
+last run with ``--record`` wrote them (run 29). Until run 26 it also held 18 rows of ``pdl_chip_eco``,
 release 1.2's ECO level, whose configuration was retired in commit d1e8b1f: ``--record`` renews only
 the rows of the configuration it runs, so those rows stayed from run 15. They were taken out.
