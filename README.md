@@ -1,8 +1,8 @@
 # PENNYROYAL-PDL
 
-PENNYROYAL-PDL is a three-channel partial-discharge locator for online cable monitoring. It takes three 10-bit ADC streams at 100 MS/s, captures each detected pulse as a 16-sample template, correlates it against the following 2,048 samples of its own channel to find the reflection from the far end of the cable, and turns the delay into one of 512 position bins. Charge and count histograms are kept per channel, every matched pair is sent as a 64-bit event record on an 8-bit report port, and an SPI target gives access to the registers and histograms. The chip `pdl_chip` is one flat level in IHP SG13G2 at 125 MHz (release 4.2; release 3.0 runs at 115 MHz), with 13 SRAM macros in an L-shaped core inside a 70-pad ring. The correlator has 12 lanes (`LANES` in `rtl/pdl_pkg.sv`), the planned size of the requirements; releases up to 2.0 have 8, the setting nearest the planned 32,000 cells at the first synthesis.
+PENNYROYAL-PDL is a three-channel partial-discharge locator for online cable monitoring. It takes three 10-bit ADC streams at 100 MS/s, captures each detected pulse as a 16-sample template, correlates it against the following 2,048 samples of its own channel to find the reflection from the far end of the cable, and turns the delay into one of 512 position bins. Charge and count histograms are kept per channel, every matched pair is sent as a 64-bit event record on an 8-bit report port, and an SPI target gives access to the registers and histograms. The chip `pdl_chip` is one flat level in IHP SG13G2 at 125 MHz (release 4.3; release 3.0 runs at 115 MHz), with 13 SRAM macros in an L-shaped core inside a 70-pad ring. The correlator has 12 lanes (`LANES` in `rtl/pdl_pkg.sv`), the planned size of the requirements; releases up to 2.0 have 8, the setting nearest the planned 32,000 cells at the first synthesis.
 
-![Layout of pdl_chip, release 4.2](runs/layout.png)
+![Layout of pdl_chip, release 4.3](runs/layout.png)
 
 ![Spare-cell islands](runs/spares.png)
 
@@ -12,7 +12,9 @@ The second picture shows the 66 spare-cell islands (red) over the standard-cell 
 
 The third picture shows the correlator's region west of the notch, with the correlator's named registers marked in green; `runs/correlator_congestion.png` gives the global-route congestion of the same region (run 20).
 
-**Release 4.2.** Release 4.2 is built from commit f508b52 and its figures come from run 28 (`runs/r28_release_4_2.rst`). It is release 4.1 with two faults of the function mended, laid out again in the same die, outline, pad ring, pinout, macro placement, register map and ID, and signed off at 8.000 ns. The detector now arms only at a sample less than THRESHOLD from the baseline, so a quiet level that stays THRESHOLD or more from the baseline, after a step of the input or after a reset, is detected at most once and then followed, where release 4.1 detected it again at every re-arm. A held entry whose lead has passed `D_KEEP` is no longer offered to the correlator, where release 4.1 could start it after a decision and lose an entry that was in time. The specification, interface and integration notes describe both mechanisms, the reference model follows them, and the testbench's `deadline` and `saturation` runs end with segments that fail on release 4.1's RTL at both core periods and pass on release 4.2's. From a clean checkout with the lock beside it, `make signoff` gave SIGNOFF PASS with all eleven own checks passing, `make handoff` wrote the views (the LEF is release 4.1's byte for byte), the release run gave SIGNOFF PASS and `signoff lock` gave LOCK PASS. The new placement needed two changes of the flow: Metal3's reserve at global routing is 0.25, and no scan link joins a report-domain flop to an adc or spi flop. Its margins are thinner than release 4.1's (setup +0.169 against +0.232 ns, every path at +20% capacitance +0.065 against +0.151 ns), the core tree came out deeper (insertion 3.132 ns and skew 0.577 ns against 2.651 and 0.480 ns, limits 3.5 and 0.6 ns), and the routed cell area is 935,508 um2, above release 4.1's 931,693 um2; release 4.2's configuration reports it without release 4.1's bound. A search takes 1.000 uJ at the workload (goal 1.010 uJ).
+**Release 4.3.** Release 4.3 is built from commit fad5c64 and its figures come from run 29 (`runs/r29_release_4_3.rst`). It is release 4.2 with one fault of the function mended, laid out again in the same die, outline, pad ring, pinout, macro placement, register map and ID, and signed off at 8.000 ns. A search now takes MIN_LAG once, with its first lag group, and keeps it to its last lag, where release 4.2 judged each lag against the value of the cycle in which it was scanned, so that a write during a search could report a lag that neither value gives. MATCH_RATIO and CAL_MODE were already read once for each search, at its decision. The specification, interface and reference model describe the mechanism, and the testbench's `registers` run ends with a segment that fails on release 4.2's RTL at both core periods and passes on release 4.3's. From a clean checkout with the lock beside it, `make signoff` gave SIGNOFF PASS with all eleven own checks passing, `make handoff` wrote the views (the LEF is release 4.2's byte for byte), the release run gave SIGNOFF PASS and `signoff lock` gave LOCK PASS. The new placement has a shallower core tree than release 4.2's (insertion 2.538 ns and skew 0.469 ns against 3.132 and 0.577 ns), a routed cell area of 931,159 um2 against 935,508 um2, and thinner setup (+0.118 against +0.169 ns). Its routed hold repair turned two buffers of the core reset's stem, ahead of the test bypass mux, into delay cells, so 51 reset pins of the report domain stand over the project's bound on hold padding, an open item below. A search takes 0.976 uJ at the workload (goal 1.010 uJ).
+
+**Release 4.2.** Release 4.2 (commit f508b52, run 28) is release 4.1 with the detector's re-arm and the queue's late start mended: a quiet level THRESHOLD or more from the baseline is detected once and then followed, and a held entry whose lead has passed `D_KEEP` is never started. Its layout needed Metal3's global-routing reserve at 0.25 and no scan link between the report domain and the adc or spi domain, and its routed cell area is 935,508 um2.
 
 **Release 4.1.** Release 4.1 (commit f0b720c, runs 26 and 27) is release 4.0 laid out again with the same RTL: the clock tree's buffers are chosen by stage (clock network 10.68 against 11.62 mW, 1.003 against 1.023 uJ a search), every Metal1 rail is stacked to the grid at the strap pitch, the flow's extraction takes the technology LEF's via resistances, and setup is repaired and gated at sign-off's +20% capacitance. Its routed cell area is 931,693 um2.
 
@@ -20,7 +22,7 @@ The third picture shows the correlator's region west of the notch, with the corr
 
 **Release 3.0.** Release 3.0 (commit 7798589, run 22) is the 12-lane grade at 115 MHz and stays the 115 MHz release. It completes 41,721 searches per second at 1.042 uJ a search, and rebuilds from its commit with `bash scripts/rebuild_release.sh 7798589 FOLDER` (run 25 rebuilt it with the GDS, LEF and netlist sums that run 22 records).
 
-**Clock rates.** The window constants of releases 3.0 to 4.2 hold for a core clock from 115 to 133.3 MHz (specification, section Clock range), so a release 4.0, 4.1 or 4.2 part also runs at 115 MHz. The reference model, the case generator and the testbench take the core period: `model/make_cases.py --period-ns P` writes one set of cases per period into `tests/cases/core_<ps>ps/`, and the testbench reads the set that matches its `+period_ns` and fails if there is none. The set for 8.695 ns equals release 3.0's cases byte for byte except `deadline` and `saturation`, which gain the segments of release 4.2's mends, and the set for 8.000 ns sits beside it. Sign-off runs the testbench at 8.000 ns, and CI runs it at 8.695 ns as well; release 4.0's synthesis and final netlists passed the gate simulation at both periods (run 25), and those of releases 4.1 and 4.2 at 8.000 ns in sign-off (runs 27 and 28).
+**Clock rates.** The window constants of releases 3.0 to 4.3 hold for a core clock from 115 to 133.3 MHz (specification, section Clock range), so a part of releases 4.0 to 4.3 also runs at 115 MHz. The reference model, the case generator and the testbench take the core period: `model/make_cases.py --period-ns P` writes one set of cases per period into `tests/cases/core_<ps>ps/`, and the testbench reads the set that matches its `+period_ns` and fails if there is none. The set for 8.695 ns equals release 3.0's cases byte for byte except `deadline` and `saturation` (release 4.2's mends) and `registers` (release 4.3's), which gain segments at their ends, and the set for 8.000 ns sits beside it. Sign-off runs the testbench at 8.000 ns, and CI runs it at 8.695 ns as well; release 4.0's synthesis and final netlists passed the gate simulation at both periods (run 25), and those of releases 4.1, 4.2 and 4.3 at 8.000 ns in sign-off (runs 27, 28 and 29).
 
 **Release 2.0.** Release 2.0 (commit be9b608, run 19) added 22 clock gates to release 1.2's function at 8 lanes and cut core power at the workload from 56.785 to 40.855 mW; it rebuilds from its commit with `bash scripts/rebuild_release.sh be9b608 FOLDER`.
 
@@ -38,59 +40,60 @@ The outline was derived from the RTL at its first freeze and stays fixed: 634,02
 | 4.0 | 6e653fb | 23 to 25 | Release 3.0 at 125 MHz in the same die, pinout and register map: 45,346 searches per second, 1.023 uJ a search; each histogram pair's update stage placed as one group between its macros; no hold padding on shared stems; the test-mode repair after routing limited to the endpoints under its margin, with functional setup checked after it |
 | 4.1 | f0b720c | 26, 27 | Release 4.0 laid out again at 125 MHz: the clock tree's buffers by stage, 10.68 mW against 11.62 mW in the clock network and 1.003 uJ a search against 1.023 uJ; every rail stacked to the grid at the strap pitch; extraction with the LEF's via resistances, setup repaired and gated at sign-off's +20%; routed cell area 931,693 um2 against 932,830 um2 |
 | 4.2 | f508b52 | 28 | Release 4.1 with the detector's re-arm and the queue's late start mended, laid out again at 125 MHz: a quiet level THRESHOLD or more from the baseline is detected once and followed, and a held entry past `D_KEEP` is never started; Metal3's global-routing reserve 0.25 and no scan link between the report domain and the adc or spi domain |
+| 4.3 | fad5c64 | 29 | Release 4.2 with MIN_LAG taken once for each search, with its first lag group, laid out again at 125 MHz: a MIN_LAG write during a search applies to all of it or to none; a shallower core tree and a routed cell area of 931,159 um2 |
 
-Every release rebuilds from its commit in a folder of its own with `bash scripts/rebuild_release.sh COMMIT FOLDER`, which runs that commit's `make handoff` (integration notes, section Rebuilding a release). At release 1.2's commit that also runs the ECO on release 1.1's rebuilt database. Release 1.0 rebuilt this way gave the same database and views as run 10, and a GDS equal to it apart from its dates (run 11). Releases 1.1, 1.2, 2.0, 3.0 and 4.0 rebuilt this way gave views and a GDS with the same SHA-256 sums as runs 13, 15, 19, 22 and 25, and release 4.1's rebuild is recorded in run 27; each of these rebuilds ran on the machine that had built the release. On the replacement machine of run 28, release 4.1 rebuilt with its LEF byte for byte but with another GDS and netlist (run 28), and release 4.2's rebuild is recorded in run 28.
+Every release rebuilds from its commit in a folder of its own with `bash scripts/rebuild_release.sh COMMIT FOLDER`, which runs that commit's `make handoff` (integration notes, section Rebuilding a release). At release 1.2's commit that also runs the ECO on release 1.1's rebuilt database. Release 1.0 rebuilt this way gave the same database and views as run 10, and a GDS equal to it apart from its dates (run 11). Releases 1.1, 1.2, 2.0, 3.0 and 4.0 rebuilt this way gave views and a GDS with the same SHA-256 sums as runs 13, 15, 19, 22 and 25, and release 4.1's rebuild is recorded in run 27; each of these rebuilds ran on the machine that had built the release. On the replacement machine of run 28, release 4.1 rebuilt with its LEF byte for byte but with another GDS and netlist (run 28), and the rebuilds of releases 4.2 and 4.3 are recorded in runs 28 and 29.
 
 ## Targets
 
-### Release 4.2
+### Release 4.3
 
-Every figure comes from commit f508b52 (run 28). Release 4.1's column is run 27, with release 4.1's goals.
+Every figure comes from commit fad5c64 (run 29). Release 4.2's column is run 28, with release 4.2's goals.
 
-| Target | Limit | Release 4.1 | Release 4.2 | Run |
+| Target | Limit | Release 4.2 | Release 4.3 | Run |
 |---|---|---|---|---|
-| Lanes read from CONFIG by the bench (sign-off goal `lanes_built`) | exactly 12 | 12 | 12 | 28 |
-| Searches per second at the workload (sign-off goal `search_rate`, 125,000,000 / search cycles) | 45,000 or more | 45,346 (2,756.6 cycles) | 45,346 (2,756.6 cycles) | 28 |
-| Matched pairs per second at the workload, and the share of searches that find no reflection (reported) |  | 41,403, 8.7% | 41,403, 8.7% | 28 |
-| Energy per search at the workload, typical corner (sign-off goal `energy_per_search_uj`, core power times search cycles over 125,000) | 1.010 uJ or less | 1.003 uJ | 1.000 uJ | 28 |
-| Core power at the workload, typical corner (total less pads); clock network within it | reported | 45.465 mW; 10.68 mW | 45.328 mW; 10.43 mW | 28 |
-| Routed standard-cell area (sign-off goal `cell_area_um2`) | reported (release 4.1: below 932,830 um2) | 931,693 um2 | 935,508 um2 | 28 |
-| Clock tree buffers by type (16x, 8x, 4x, smaller) | reported | 128, 549, 959, 0 | 114, 498, 958, 0 | 28 |
-| Search time | 32,768 / 12 + 110 = 2,840.67 cycles | 2,756.6 cycles | 2,756.6 cycles | 28 |
-| Setup, every mode and corner, routed and extracted | slack 0 or more | +0.232 ns (func, slow corner) | +0.169 ns (func, slow corner) | 28 |
-| Hold at the fast corner, every mode | +0.075 ns or more | +0.104 ns (shift); func +0.104 ns | +0.104 ns (func); shift +0.104 ns | 28 |
-| Hold in scan capture, every corner (own check) | +0.057 ns or more | +0.083 ns (fast corner) | +0.092 ns (fast corner) | 28 |
-| Setup at the slow corner with all capacitance +20%: SRAM read paths (own check) and every path (own timing) | slack above 0 | +0.151 ns and +0.151 ns | +0.109 ns and +0.065 ns | 28 |
-| Functional setup after the test-mode repair (the flow's stage, at sign-off's slow capacitance, 1.12 times, and at 1.344 times) | slack 0 or more | +0.200 ns and +0.122 ns | +0.157 ns and +0.104 ns | 28 |
-| Worst lane path, slow corner: at placement, routed, routed with +20% capacitance (own timing) | slack above 0 | +0.442, +0.440 ns and +0.238 ns | +0.599, +0.490 ns and +0.258 ns | 28 |
-| Hold at the fast corner with all capacitance +20%, shift (own timing, reported) |  | +0.115 ns | +0.112 ns | 28 |
-| Every gate's enable at the gate's clock pin, slow corner (own timing) | slack above 0 | +1.686 ns of all | +1.592 ns of all | 28 |
-| Report domain at the fast corner: endpoints over the routed repair's hold margin + 0.4 ns (own timing, `make report_domain`) | none | 6 reset pins, no data pin (margin 0.1 ns) | none (margin 0.1 ns) | 28 |
-| Die area, the outline frozen at RTL freeze | 8,447,000 to 8,447,200 um2 | 8,447,161 um2 | 8,447,161 um2 | 28 |
-| Utilization over the L, placed (CI floorplan check) and routed (own check) | placed 47% to 58%, routed 47% to 62% | 57.16% and 58.62% | 57.19% and 58.70% | 28 |
-| Spare cells (own check) | 1% to 3% of the logic cell area, within about 150 um of every row position | 66 islands, 20,238 um2, 2.22%, 145.9 um | 66 islands, 20,238 um2, 2.21%, 145.9 um | 28 |
-| Core clock insertion from the pad, slow corner (own check) | 3.5 ns or less | 2.651 ns | 3.132 ns | 28 |
-| Core clock skew, slow corner (own check) | 0.6 ns or less, aimed at 0.5 ns | 0.480 ns | 0.577 ns | 28 |
-| Clock transition on every clock network pin (own check and sign-off) | 0.35 ns; tree leaves aimed at 92.5 ps | 0.274 ns slow, 0.176 ns typical, 0.121 ns fast (at the clock pads) | 0.274 ns slow, 0.176 ns typical, 0.113 ns fast (at the clock pads) | 28 |
-| Clock trunk on double width and spacing (own check) | every trunk net | 3 nets pass | 4 nets pass | 28 |
-| Metal1 rails with a via stack at every strap of their net (the grid stage) | every crossing | every crossing | every crossing (96 stacks added) | 28 |
-| Static IR drop per rail at 1.25 times the workload: whole die; beside the charge macros | 2% | VDD 0.46%, VSS 0.28%; VDD 0.28%, VSS 0.18% | VDD 0.45%, VSS 0.27%; VDD 0.275%, VSS 0.175% | 28 |
-| Supply current density at 1.25 times the workload current (own check) | under 60% of the LEF DC limit | 26.7% worst (Metal1) | 28.4% worst (Metal1) | 28 |
-| TopMetal2 spacing beside wide lines (own check) | 5 um over 50 um runs | clean | clean | 28 |
-| Scan shift through every chain and four-state reset (own checks) | pass | 8 chains of 956 to 957 flops; no unknown control output | 8 chains of 956 to 957 flops (7,654); no unknown control output | 28 |
-| Gated units equal to release 1.2's at the same lanes, with release 4.2's queue mend applied to release 1.2's queue (`make prove`) | proved, and each planted fault rejected | the RTL is release 3.0's; CI's gate_proofs step | proved, six planted faults rejected; CI's gate_proofs step | 28 |
-| Cells | 64,000 or less (32,000 planned) | 40,924 at synthesis, 39,131 logic cells | 40,939 at synthesis, 39,052 logic cells | 28 |
-| Registers |  | 7,651 | 7,654 | 28 |
-| Mutants caught at 8.000 ns (all modules / control logic) | 85% / 70% | 28 of 30 / 16 of 20 (two proved equivalent) | 28 of 30 / 16 of 20 (two proved equivalent) | 28 |
-| Coverage, lines and branches | 90% | 99.36% / 95.95% | 99.37% / 95.99% | 28 |
-| DRC and LVS of the final GDS with seal ring and fill | clean | clean | clean | 28 |
-| The kit's extra DRC rules (sign-off's drc with `extra_rules` on) | markers fixed or listed | Pad.dR 70 (listed deviation); no other marker | Pad.dR 70 (listed deviation); no other marker | 28 |
+| Lanes read from CONFIG by the bench (sign-off goal `lanes_built`) | exactly 12 | 12 | 12 | 29 |
+| Searches per second at the workload (sign-off goal `search_rate`, 125,000,000 / search cycles) | 45,000 or more | 45,346 (2,756.6 cycles) | 45,346 (2,756.6 cycles) | 29 |
+| Matched pairs per second at the workload, and the share of searches that find no reflection (reported) |  | 41,403, 8.7% | 41,403, 8.7% | 29 |
+| Energy per search at the workload, typical corner (sign-off goal `energy_per_search_uj`, core power times search cycles over 125,000) | 1.010 uJ or less | 1.000 uJ | 0.976 uJ | 29 |
+| Core power at the workload, typical corner (total less pads); clock network within it | reported | 45.328 mW; 10.43 mW | 44.244 mW; 9.61 mW | 29 |
+| Routed standard-cell area (sign-off goal `cell_area_um2`) | reported (release 4.1: below 932,830 um2) | 935,508 um2 | 931,159 um2 | 29 |
+| Clock tree buffers by type (16x, 8x, 4x, smaller) | reported | 114, 498, 958, 0 | 118, 570, 769, 0 | 29 |
+| Search time | 32,768 / 12 + 110 = 2,840.67 cycles | 2,756.6 cycles | 2,756.6 cycles | 29 |
+| Setup, every mode and corner, routed and extracted | slack 0 or more | +0.169 ns (func, slow corner) | +0.118 ns (func, slow corner) | 29 |
+| Hold at the fast corner, every mode | +0.075 ns or more | +0.104 ns (func); shift +0.104 ns | +0.108 ns (shift); func +0.108 ns | 29 |
+| Hold in scan capture, every corner (own check) | +0.057 ns or more | +0.092 ns (fast corner) | +0.089 ns (fast corner) | 29 |
+| Setup at the slow corner with all capacitance +20%: SRAM read paths (own check) and every path (own timing) | slack above 0 | +0.109 ns and +0.065 ns | +0.068 ns and +0.068 ns | 29 |
+| Functional setup after the test-mode repair (the flow's stage, at sign-off's slow capacitance, 1.12 times, and at 1.344 times) | slack 0 or more | +0.157 ns and +0.104 ns | +0.099 ns and +0.063 ns | 29 |
+| Worst lane path, slow corner: at placement, routed, routed with +20% capacitance (own timing) | slack above 0 | +0.599, +0.490 ns and +0.258 ns | +0.308, +0.399 ns and +0.215 ns | 29 |
+| Hold at the fast corner with all capacitance +20%, shift (own timing, reported) |  | +0.112 ns | +0.112 ns | 29 |
+| Every gate's enable at the gate's clock pin, slow corner (own timing) | slack above 0 | +1.592 ns of all | +1.245 ns of all | 29 |
+| Report domain at the fast corner: endpoints over the routed repair's hold margin + 0.4 ns (own timing, `make report_domain`) | none | none (margin 0.1 ns) | 51 reset pins, no data pin (margin 0.1 ns) | 29 |
+| Die area, the outline frozen at RTL freeze | 8,447,000 to 8,447,200 um2 | 8,447,161 um2 | 8,447,161 um2 | 29 |
+| Utilization over the L, placed (CI floorplan check) and routed (own check) | placed 47% to 58%, routed 47% to 62% | 57.19% and 58.70% | 57.18% and 58.60% | 29 |
+| Spare cells (own check) | 1% to 3% of the logic cell area, within about 150 um of every row position | 66 islands, 20,238 um2, 2.21%, 145.9 um | 66 islands, 20,238 um2, 2.22%, 145.9 um | 29 |
+| Core clock insertion from the pad, slow corner (own check) | 3.5 ns or less | 3.132 ns | 2.538 ns | 29 |
+| Core clock skew, slow corner (own check) | 0.6 ns or less, aimed at 0.5 ns | 0.577 ns | 0.469 ns | 29 |
+| Clock transition on every clock network pin (own check and sign-off) | 0.35 ns; tree leaves aimed at 92.5 ps | 0.274 ns slow, 0.176 ns typical, 0.113 ns fast (at the clock pads) | 0.274 ns slow, 0.176 ns typical, 0.113 ns fast (at the clock pads) | 29 |
+| Clock trunk on double width and spacing (own check) | every trunk net | 4 nets pass | 3 nets pass | 29 |
+| Metal1 rails with a via stack at every strap of their net (the grid stage) | every crossing | every crossing (96 stacks added) | every crossing (96 stacks added) | 29 |
+| Static IR drop per rail at 1.25 times the workload: whole die; beside the charge macros | 2% | VDD 0.45%, VSS 0.27%; VDD 0.275%, VSS 0.175% | VDD 0.52%, VSS 0.33%; VDD 0.284%, VSS 0.184% | 29 |
+| Supply current density at 1.25 times the workload current (own check) | under 60% of the LEF DC limit | 28.4% worst (Metal1) | 30.7% worst (Metal1) | 29 |
+| TopMetal2 spacing beside wide lines (own check) | 5 um over 50 um runs | clean | clean | 29 |
+| Scan shift through every chain and four-state reset (own checks) | pass | 8 chains of 956 to 957 flops (7,654); no unknown control output | 8 chains of 958 to 959 flops (7,665); no unknown control output | 29 |
+| Gated units equal to release 1.2's at the same lanes, with the later mends of the queue and the peak finder applied to release 1.2's units (`make prove`) | proved, and each planted fault rejected | proved, six planted faults rejected; CI's gate_proofs step | proved, six planted faults rejected; CI's gate_proofs step | 29 |
+| Cells | 64,000 or less (32,000 planned) | 40,939 at synthesis, 39,052 logic cells | 41,050 at synthesis, 38,981 logic cells | 29 |
+| Registers |  | 7,654 | 7,665 | 29 |
+| Mutants caught at 8.000 ns (all modules / control logic) | 85% / 70% | 28 of 30 / 16 of 20 (two proved equivalent) | 28 of 30 / 15 of 20 (one proved equivalent) | 29 |
+| Coverage, lines and branches | 90% | 99.37% / 95.99% | 99.37% / 96.01% | 29 |
+| DRC and LVS of the final GDS with seal ring and fill | clean | clean | clean | 29 |
+| The kit's extra DRC rules (sign-off's drc with `extra_rules` on) | markers fixed or listed | Pad.dR 70 (listed deviation); no other marker | Pad.dR 70 (listed deviation); no other marker | 29 |
 
 The limits are the specification's and stand in `signoff/pdl_chip.limits.toml`. Each figure names the record in `runs/` that made it, and `runs/runs.rst` lists every run. The power and electromigration report is `doc/power_em.rst`.
 
 The Activ, GatPoly and metal fill is added to the GDS only, so timing, power, drop and current density are extracted without its coupling and load. Its effect on timing is an estimate, not an extraction. With every extracted capacitance raised by 20%, setup at the slow corner falls from +0.160 ns (`front_end_b` ring read) to +0.065 ns (the correlator's `hold[5][9]`, a window register), the SRAM read paths to +0.109 ns, the worst lane path from +0.490 to +0.258 ns, and hold at the fast corner in shift is +0.112 ns (the project's own timing of run 28's sign-off parasitics, with the kit's Liberty, which reads up to 0.01 ns below sign-off here: +0.160 ns against sign-off's +0.169 ns). The flow's routed repair and its test-mode stage aim at the same estimate: setup at 1.344 times the nominal rules' capacitance, which is sign-off's slow extraction (1.12 times) at +20%.
 
-**Deviations and open items.** Each bond pad's opening stands 11.735 or 12.135 um from the seal ring, which meets the kit's required 7.5 um (rule Pad.d) but not the 25 um it recommends for wedge-wedge wire bonding (rule Pad.dR). Meeting 25 um would take 13.3 um more at the worst pad, and with the die and core outline frozen no more than 9 um is free between the I/O row and the core ring. The pad ring therefore stays, and the assembly house must accept the bond process for it (integration notes, section Pad ring). Sign-off's configuration keeps the kit's extra rules off for that reason, and they run in a drc run of their own. Release 1.1's GDS keeps the 1,331 filler space markers with which it was signed off, and is not for tape-out. Six mutants stay uncaught in release 4.2's draw at 8.000 ns (7, 19, 98, 100, 104 and 110, the six survivors of releases 3.0 to 4.1 under the numbers that the mends give them; the 8.695 ns mutant check was not run on release 4.2's RTL); each stands in `signoff/pending` and `tb/README.rst` argues for each why no test at the pins catches it. The register file's proof rejects mutant 100, and mutant 110 (`dp_rst` ignored where the front end passes a sample on) is argued, not proved. The correlator is proved equal to release 1.2's by ABC's `dprove` on the miter, and its proof rejects a stuck bit in the first block's coefficient copy with a counterexample 13 cycles after reset; a fault in the step copies shows about 46 cycles after reset, further than dprove's opening search reaches on the correlator (12 cycles), so it is not shown rejected. The pulse queue is proved equal to release 1.2's queue with the same late-start mend applied (`tests/cases/prove_gates/mends/`), not to release 1.2's queue as built. Release 4.2's layout is thinner than release 4.1's in setup (+0.169 against +0.232 ns; +0.065 against +0.151 ns at +20% capacitance), its core tree is deeper (insertion 3.132 against 2.651 ns, skew 0.577 ns against 0.480 ns, within the 0.6 ns limit but above the 0.5 ns aim), the flow inserted 508 more hold buffers than for release 4.1, and its routed cell area of 935,508 um2 misses release 4.1's goal (below 932,830 um2), which release 4.2's configuration reports without a bound; no work for area was done on this layout (run 28). The report domain keeps no endpoint over the routed repair's margin plus 0.4 ns. The held-entry segment of the `deadline` run depends on the chip's own latencies and is generated at the model's nominal timing only (testbench notes). Release 4.1 rebuilt on the machine of run 28 gave its LEF byte for byte but another GDS and netlist than run 27's, and where the two machines part was not found, so the rebuild sums of releases up to 4.1 hold on the machine that built them (run 28). The testbench's cut of a record by `rst_n` in the `resets` run is placed from the first record's latency, which can be off by one 16-cycle sweep round, so at another period it may miss its record and fail (testbench notes). Glitch power is not counted, since sign-off's activity comes from a simulation without cell delays.
+**Deviations and open items.** Each bond pad's opening stands 11.735 or 12.135 um from the seal ring, which meets the kit's required 7.5 um (rule Pad.d) but not the 25 um it recommends for wedge-wedge wire bonding (rule Pad.dR). Meeting 25 um would take 13.3 um more at the worst pad, and with the die and core outline frozen no more than 9 um is free between the I/O row and the core ring. The pad ring therefore stays, and the assembly house must accept the bond process for it (integration notes, section Pad ring). Sign-off's configuration keeps the kit's extra rules off for that reason, and they run in a drc run of their own. Release 1.1's GDS keeps the 1,331 filler space markers with which it was signed off, and is not for tape-out. Seven mutants stay uncaught in release 4.3's draw at 8.000 ns (7, 19, 98, 100, 101, 104 and 110: the six survivors of releases 3.0 to 4.2, and mutant 101, `best_valid` set by the soft reset, which the check's proof found equivalent until release 4.2 and does not settle on release 4.3's peak finder; the 8.695 ns mutant check was not run on the RTL of releases 4.2 and 4.3); each stands in `signoff/pending` and `tb/README.rst` argues for each why no test at the pins catches it. The register file's proof rejects mutant 100, the peak finder's proof rejects mutant 101, and mutant 110 (`dp_rst` ignored where the front end passes a sample on) is argued, not proved. The correlator is proved equal to release 1.2's by ABC's `dprove` on the miter, and its proof rejects a stuck bit in the first block's coefficient copy with a counterexample 13 cycles after reset; a fault in the step copies shows about 46 cycles after reset, further than dprove's opening search reaches on the correlator (12 cycles), so it is not shown rejected. The pulse queue and the peak finder are proved equal to release 1.2's units with the same mends applied (the late start and the held MIN_LAG, `tests/cases/prove_gates/mends/`), not to release 1.2's units as built. Release 4.3's layout is thinner than release 4.2's in setup at the nominal capacitance (+0.118 against +0.169 ns) and about equal at +20% (+0.068 against +0.065 ns), with the read of `histogram_a`'s count macro as the worst path at both, and its wire length is 4.3% longer (3.593 against 3.444 m). Its routed hold repair resized two buffers of the core reset's stem, between the reset synchronizer and its test bypass mux, into delay cells. The flow's rule that holds shared stems during hold repair counts a register's loads only up to the first logic cell, here the mux, so that stem was not held. Every reset pin behind the stem therefore has about 0.4 ns more hold slack than it needs, and in the report domain 51 reset pins of the event report stand over the routed repair's margin plus 0.4 ns (no data pin), where release 4.2 had none; setup, recovery and every sign-off check still pass (run 29). The worst static drop moved to the core's north edge beside the notch and rose to 0.420% of VDD at the workload (0.357% in release 4.2), still well under the limit. The route stage's overflow gate reads global routing's congestion report after the first route only, and after the last repair's incremental route that report holds one edge one track over in `histogram_a`'s channel, in runs 28 and 29 alike, which detailed routing then routed with no violation (run 29). The model takes MIN_LAG when a search starts and the chip with the search's first group 17 cycles later, so a MIN_LAG write between the two can be seen differently, and no case places one there (testbench notes). The held-entry segment of the `deadline` run depends on the chip's own latencies and is generated at the model's nominal timing only (testbench notes). Release 4.1 rebuilt on the machine of run 28 gave its LEF byte for byte but another GDS and netlist than run 27's, and where the two machines part was not found, so the rebuild sums of releases up to 4.1 hold on the machine that built them (run 28). The testbench's cut of a record by `rst_n` in the `resets` run is placed from the first record's latency, which can be off by one 16-cycle sweep round, so at another period it may miss its record and fail (testbench notes). Glitch power is not counted, since sign-off's activity comes from a simulation without cell delays.
 
 ## Test
 
