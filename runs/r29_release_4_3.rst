@@ -270,7 +270,8 @@ beside it.
 ``.ci/run`` on a clean clone of de4d5c9 (fad5c64 with the integration notes and power report of this
 run) with an empty HOME passed its thirteen steps in 21 minutes 35 seconds (function 1,294 s, the
 testbench at 8.695 ns 450 s beside it, placement 85 s, the gate proofs 394 s), with the release run
-and the extra DRC beside it.
+and the extra DRC beside it. On a clean clone of 1248670, the commit of the README at release 4.3, it
+passed the thirteen steps again in 16 minutes 30 seconds (function 989 s, the gate proofs 311 s).
 
 Not run
 -------
