@@ -80,7 +80,9 @@ The mutant check catches 28 of the 30 mutants drawn over all modules and 15 of t
 with mutant 102 proved equivalent. Mutant 101 (``best_valid`` set instead of cleared by the soft reset),
 which the check's proof found equivalent in run 28, is not settled on the mended peak finder and
 survives beside the six of run 28. The testbench notes argue why no test at the pins sees it, the peak
-finder's equivalence proof rejects it, and it stands in ``signoff/pending``.
+finder's equivalence proof rejects it, and it stands in ``signoff/pending``. The mutant check at
+8.695 ns, on a configuration that ``scripts/period_config.py 8.695`` wrote, with ``--only mutants -j 8``
+in the clone, gave the same counts and the same seven survivors in 643 s.
 
 The release run, in a folder of its own after ``make handoff``, gave::
 
@@ -276,6 +278,6 @@ passed the thirteen steps again in 16 minutes 30 seconds (function 989 s, the ga
 Not run
 -------
 
-The mutant check at 8.695 ns on release 4.3's RTL, the gate simulation at 8.695 ns, and an ECO of
+The gate simulation at 8.695 ns, and an ECO of
 release 4.2's routed database (the layout was made afresh, so no ECO or metal-change scripts were
 written for this change).
