@@ -294,7 +294,9 @@ set routed_setup_margin 0.1
 set routed_hold_margin 0.1
 set stems [shared_stems $block]
 hold_stems $stems 1
-source $::env(ROUTE_HOOK)
+without_lower_ring_cells {
+  source $::env(ROUTE_HOOK)
+}
 hold_stems $stems 0
 
 puts $report "antenna_nets [check_antennas -report_file $reports/5_route_antenna.rpt]"

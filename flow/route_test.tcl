@@ -39,7 +39,9 @@ proc worst_slack_ns {corner kind} {
 # another 954 that the shift floor does not need.
 set report [open $reports/5_route_test.rpt w]
 set routed_test_hold_margins {shift 0.1 capture 0.12}
-source $::env(ROUTE_TEST_HOOK)
+without_lower_ring_cells {
+  source $::env(ROUTE_TEST_HOOK)
+}
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach mode {shift capture} {

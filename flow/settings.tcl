@@ -273,3 +273,56 @@ proc hold_stems {stems held} {
     $net setDoNotTouch $held
   }
 }
+
+# Fixed cells wholly below the core and beside it: the pad ring's two lower corner cells and the ring
+# fillers next to them. The layout tool's routed repair can plan buffer sites over the whole core,
+# and then it files every fixed cell into the core's rows; a cell in this position is filed past the
+# last row, which stops the tool (the tools' notes, section Known faults). These cells hold no signal
+# pin, so the routed repairs run without them and they are made again afterwards, with the same
+# name, cell, place, orientation and status, and their supply pins joined by the global connection
+# rules of the pad ring.
+proc below_beside_core {block} {
+  set core [$block getCoreArea]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] <= [$core yMin] && ([$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax])} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc without_lower_ring_cells {script} {
+  set block [ord::get_db_block]
+  set cells [below_beside_core $block]
+  foreach inst $cells {
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+        error "[$inst getName] lies below and beside the core and has a signal pin"
+      }
+    }
+  }
+  set held {}
+  foreach inst $cells {
+    lappend held [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+  }
+  catch {uplevel 1 $script} result options
+  foreach cell $held {
+    lassign $cell name master location orient status
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+  }
+  if {[llength $held]} {
+    global_connect
+  }
+  puts "[llength $held] ring cells below and beside the core held out of the routed repair: [lmap cell $held {lindex $cell 0}]"
+  return -options $options $result
+}
