@@ -274,8 +274,17 @@ Runs
      - 0 in sign-off
      - 931,159
      - r29_release_4_3.rst
+   * - 30
+     - the route stage's stop in the layout tool's buffer-site map: not seen here in over 40 route runs, its cause read with the debugger and reproduced by forcing, the routed repairs run without the pad ring cells below and beside the core, make signoff with --record and make handoff from a clean checkout, release 4.3 rebuilt from the mended flow, CI
+     - +0.118 (sign-off)
+     - 0.000
+     - +0.108 (func and shift, fast); capture +0.089
+     - 0
+     - 0 in sign-off
+     - 931,159
+     - r30_site_map_fault.rst
 
 ``runs/signoff.csv`` holds the figures of the configuration that main signs off, ``pdl_chip``, as the
-last run with ``--record`` wrote them (run 29). Until run 26 it also held 18 rows of ``pdl_chip_eco``,
+last run with ``--record`` wrote them (run 30). Until run 26 it also held 18 rows of ``pdl_chip_eco``,
 release 1.2's ECO level, whose configuration was retired in commit d1e8b1f: ``--record`` renews only
 the rows of the configuration it runs, so those rows stayed from run 15. They were taken out.

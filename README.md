@@ -12,7 +12,7 @@ The second picture shows the 66 spare-cell islands (red) over the standard-cell 
 
 The third picture shows the correlator's region west of the notch, with the correlator's named registers marked in green; `runs/correlator_congestion.png` gives the global-route congestion of the same region (run 20).
 
-**Release 4.3.** Release 4.3 is built from commit fad5c64 and its figures come from run 29 (`runs/r29_release_4_3.rst`). It is release 4.2 with one fault of the function mended, laid out again in the same die, outline, pad ring, pinout, macro placement, register map and ID, and signed off at 8.000 ns. A search now takes MIN_LAG once, with its first lag group, and keeps it to its last lag, where release 4.2 judged each lag against the value of the cycle in which it was scanned, so that a write during a search could report a lag that neither value gives. MATCH_RATIO and CAL_MODE were already read once for each search, at its decision. The specification, interface and reference model describe the mechanism, and the testbench's `registers` run ends with a segment that fails on release 4.2's RTL at both core periods and passes on release 4.3's. From a clean checkout with the lock beside it, `make signoff` gave SIGNOFF PASS with all eleven own checks passing, `make handoff` wrote the views (the LEF is release 4.2's byte for byte), the release run gave SIGNOFF PASS and `signoff lock` gave LOCK PASS. The new placement has a shallower core tree than release 4.2's (insertion 2.538 ns and skew 0.469 ns against 3.132 and 0.577 ns), a routed cell area of 931,159 um2 against 935,508 um2, and thinner setup (+0.118 against +0.169 ns). Its routed hold repair turned two buffers of the core reset's stem, ahead of the test bypass mux, into delay cells, so 51 reset pins of the report domain stand over the project's bound on hold padding, an open item below. A search takes 0.976 uJ at the workload (goal 1.010 uJ).
+**Release 4.3.** Release 4.3 is built from commit fad5c64 and its figures come from run 29 (`runs/r29_release_4_3.rst`). It is release 4.2 with one fault of the function mended, laid out again in the same die, outline, pad ring, pinout, macro placement, register map and ID, and signed off at 8.000 ns. A search now takes MIN_LAG once, with its first lag group, and keeps it to its last lag, where release 4.2 judged each lag against the value of the cycle in which it was scanned, so that a write during a search could report a lag that neither value gives. MATCH_RATIO and CAL_MODE were already read once for each search, at its decision. The specification, interface and reference model describe the mechanism, and the testbench's `registers` run ends with a segment that fails on release 4.2's RTL at both core periods and passes on release 4.3's. From a clean checkout with the lock beside it, `make signoff` gave SIGNOFF PASS with all eleven own checks passing, `make handoff` wrote the views (the LEF is release 4.2's byte for byte), the release run gave SIGNOFF PASS and `signoff lock` gave LOCK PASS. The new placement has a shallower core tree than release 4.2's (insertion 2.538 ns and skew 0.469 ns against 3.132 and 0.577 ns), a routed cell area of 931,159 um2 against 935,508 um2, and thinner setup (+0.118 against +0.169 ns). Its routed hold repair turned two buffers of the core reset's stem, ahead of the test bypass mux, into delay cells, so 51 reset pins of the report domain stand over the project's bound on hold padding, an open item below. A search takes 0.976 uJ at the workload (goal 1.010 uJ). The layout tool stops in its route stage when its design repair plans buffer sites over the whole core, because it then files a fixed cell wholly below and beside the core past the core's last row; the flow runs both routed repairs without the four pad ring cells in that position and makes them again afterwards (from commit b66f2af; tools' notes, section Known faults). On the machine of run 29 the flow never took that plan, and with the mend it gave release 4.3's DEFs, netlist, LEF and GDS byte for byte and SIGNOFF PASS again (run 30), so release 4.3 also rebuilds from commit d20fc34; its SPEF views number their name maps differently and are otherwise the same.
 
 **Release 4.2.** Release 4.2 (commit f508b52, run 28) is release 4.1 with the detector's re-arm and the queue's late start mended: a quiet level THRESHOLD or more from the baseline is detected once and then followed, and a held entry whose lead has passed `D_KEEP` is never started. Its layout needed Metal3's global-routing reserve at 0.25 and no scan link between the report domain and the adc or spi domain, and its routed cell area is 935,508 um2.
 
@@ -93,7 +93,7 @@ The limits are the specification's and stand in `signoff/pdl_chip.limits.toml`. 
 
 The Activ, GatPoly and metal fill is added to the GDS only, so timing, power, drop and current density are extracted without its coupling and load. Its effect on timing is an estimate, not an extraction. With every extracted capacitance raised by 20%, setup at the slow corner falls from +0.160 ns (`front_end_b` ring read) to +0.065 ns (the correlator's `hold[5][9]`, a window register), the SRAM read paths to +0.109 ns, the worst lane path from +0.490 to +0.258 ns, and hold at the fast corner in shift is +0.112 ns (the project's own timing of run 28's sign-off parasitics, with the kit's Liberty, which reads up to 0.01 ns below sign-off here: +0.160 ns against sign-off's +0.169 ns). The flow's routed repair and its test-mode stage aim at the same estimate: setup at 1.344 times the nominal rules' capacitance, which is sign-off's slow extraction (1.12 times) at +20%.
 
-**Deviations and open items.** Each bond pad's opening stands 11.735 or 12.135 um from the seal ring, which meets the kit's required 7.5 um (rule Pad.d) but not the 25 um it recommends for wedge-wedge wire bonding (rule Pad.dR). Meeting 25 um would take 13.3 um more at the worst pad, and with the die and core outline frozen no more than 9 um is free between the I/O row and the core ring. The pad ring therefore stays, and the assembly house must accept the bond process for it (integration notes, section Pad ring). Sign-off's configuration keeps the kit's extra rules off for that reason, and they run in a drc run of their own. Release 1.1's GDS keeps the 1,331 filler space markers with which it was signed off, and is not for tape-out. Seven mutants stay uncaught in release 4.3's draw at 8.000 ns (7, 19, 98, 100, 101, 104 and 110: the six survivors of releases 3.0 to 4.2, and mutant 101, `best_valid` set by the soft reset, which the check's proof found equivalent until release 4.2 and does not settle on release 4.3's peak finder; the same seven at 8.695 ns on release 4.3's RTL; that check was not run on release 4.2's); each stands in `signoff/pending` and `tb/README.rst` argues for each why no test at the pins catches it. The register file's proof rejects mutant 100, the peak finder's proof rejects mutant 101, and mutant 110 (`dp_rst` ignored where the front end passes a sample on) is argued, not proved. The correlator is proved equal to release 1.2's by ABC's `dprove` on the miter, and its proof rejects a stuck bit in the first block's coefficient copy with a counterexample 13 cycles after reset; a fault in the step copies shows about 46 cycles after reset, further than dprove's opening search reaches on the correlator (12 cycles), so it is not shown rejected. The pulse queue and the peak finder are proved equal to release 1.2's units with the same mends applied (the late start and the held MIN_LAG, `tests/cases/prove_gates/mends/`), not to release 1.2's units as built. Release 4.3's layout is thinner than release 4.2's in setup at the nominal capacitance (+0.118 against +0.169 ns) and about equal at +20% (+0.068 against +0.065 ns), with the read of `histogram_a`'s count macro as the worst path at both, and its wire length is 4.3% longer (3.593 against 3.444 m). Its routed hold repair resized two buffers of the core reset's stem, between the reset synchronizer and its test bypass mux, into delay cells. The flow's rule that holds shared stems during hold repair counts a register's loads only up to the first logic cell, here the mux, so that stem was not held. Every reset pin behind the stem therefore has about 0.4 ns more hold slack than it needs, and in the report domain 51 reset pins of the event report stand over the routed repair's margin plus 0.4 ns (no data pin), where release 4.2 had none; setup, recovery and every sign-off check still pass (run 29). The worst static drop moved to the core's north edge beside the notch and rose to 0.420% of VDD at the workload (0.357% in release 4.2), still well under the limit. The route stage's overflow gate reads global routing's congestion report after the first route only, and after the last repair's incremental route that report holds one edge one track over in `histogram_a`'s channel, in runs 28 and 29 alike, which detailed routing then routed with no violation (run 29). The model takes MIN_LAG when a search starts and the chip with the search's first group 17 cycles later, so a MIN_LAG write between the two can be seen differently, and no case places one there (testbench notes). The held-entry segment of the `deadline` run depends on the chip's own latencies and is generated at the model's nominal timing only (testbench notes). Release 4.1 rebuilt on the machine of run 28 gave its LEF byte for byte but another GDS and netlist than run 27's, and where the two machines part was not found, so the rebuild sums of releases up to 4.1 hold on the machine that built them (run 28). The testbench's cut of a record by `rst_n` in the `resets` run is placed from the first record's latency, which can be off by one 16-cycle sweep round, so at another period it may miss its record and fail (testbench notes). Glitch power is not counted, since sign-off's activity comes from a simulation without cell delays.
+**Deviations and open items.** Each bond pad's opening stands 11.735 or 12.135 um from the seal ring, which meets the kit's required 7.5 um (rule Pad.d) but not the 25 um it recommends for wedge-wedge wire bonding (rule Pad.dR). Meeting 25 um would take 13.3 um more at the worst pad, and with the die and core outline frozen no more than 9 um is free between the I/O row and the core ring. The pad ring therefore stays, and the assembly house must accept the bond process for it (integration notes, section Pad ring). Sign-off's configuration keeps the kit's extra rules off for that reason, and they run in a drc run of their own. Release 1.1's GDS keeps the 1,331 filler space markers with which it was signed off, and is not for tape-out. Seven mutants stay uncaught in release 4.3's draw at 8.000 ns (7, 19, 98, 100, 101, 104 and 110: the six survivors of releases 3.0 to 4.2, and mutant 101, `best_valid` set by the soft reset, which the check's proof found equivalent until release 4.2 and does not settle on release 4.3's peak finder; the same seven at 8.695 ns on release 4.3's RTL; that check was not run on release 4.2's); each stands in `signoff/pending` and `tb/README.rst` argues for each why no test at the pins catches it. The register file's proof rejects mutant 100, the peak finder's proof rejects mutant 101, and mutant 110 (`dp_rst` ignored where the front end passes a sample on) is argued, not proved. The correlator is proved equal to release 1.2's by ABC's `dprove` on the miter, and its proof rejects a stuck bit in the first block's coefficient copy with a counterexample 13 cycles after reset; a fault in the step copies shows about 46 cycles after reset, further than dprove's opening search reaches on the correlator (12 cycles), so it is not shown rejected. The pulse queue and the peak finder are proved equal to release 1.2's units with the same mends applied (the late start and the held MIN_LAG, `tests/cases/prove_gates/mends/`), not to release 1.2's units as built. Release 4.3's layout is thinner than release 4.2's in setup at the nominal capacitance (+0.118 against +0.169 ns) and about equal at +20% (+0.068 against +0.065 ns), with the read of `histogram_a`'s count macro as the worst path at both, and its wire length is 4.3% longer (3.593 against 3.444 m). Its routed hold repair resized two buffers of the core reset's stem, between the reset synchronizer and its test bypass mux, into delay cells. The flow's rule that holds shared stems during hold repair counts a register's loads only up to the first logic cell, here the mux, so that stem was not held. Every reset pin behind the stem therefore has about 0.4 ns more hold slack than it needs, and in the report domain 51 reset pins of the event report stand over the routed repair's margin plus 0.4 ns (no data pin), where release 4.2 had none; setup, recovery and every sign-off check still pass (run 29). The worst static drop moved to the core's north edge beside the notch and rose to 0.420% of VDD at the workload (0.357% in release 4.2), still well under the limit. The route stage's overflow gate reads global routing's congestion report after the first route only, and after the last repair's incremental route that report holds one edge one track over in `histogram_a`'s channel, in runs 28 and 29 alike, which detailed routing then routed with no violation (run 29). The model takes MIN_LAG when a search starts and the chip with the search's first group 17 cycles later, so a MIN_LAG write between the two can be seen differently, and no case places one there (testbench notes). The held-entry segment of the `deadline` run depends on the chip's own latencies and is generated at the model's nominal timing only (testbench notes). On two other machines the route stage of commit 13ae556 stopped in the layout tool's buffer-site map; the mend keeps the cells that trigger it out of the routed repairs, and forcing the tool's two choices that lead there under the debugger stops 13ae556's route stage with that message and runs the mended one through (run 30), but the mended flow was not run on those machines, whose route took another path than this machine's, so whether their layout signs off is not known. Release 4.1 rebuilt on the machine of run 28 gave its LEF byte for byte but another GDS and netlist than run 27's, and where the two machines part was not found, so the rebuild sums of releases up to 4.1 hold on the machine that built them (run 28). The testbench's cut of a record by `rst_n` in the `resets` run is placed from the first record's latency, which can be off by one 16-cycle sweep round, so at another period it may miss its record and fail (testbench notes). Glitch power is not counted, since sign-off's activity comes from a simulation without cell delays.
 
 ## Test
 
