@@ -97,6 +97,9 @@ netlist, the three timing models and the three constraint files); the three SPEF
 with each name-map index replaced by its name (a short Python script, not committed) the two
 versions of each corner are equal, with 109,293 names each.
 
+``.ci/run`` on a clean clone of 2043aaa (this record without this line) with an empty HOME: 13
+passed, 0 failed in 15 minutes 6 seconds.
+
 Not run
 -------
 
